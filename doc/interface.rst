@@ -1,0 +1,388 @@
+Llanquihue-CFR interface
+========================
+
+This document gives everything that is seen at the ports and registers of
+``cfr``. The arithmetic that produces the output samples is in the plan
+(Llanquihue-CFR plan, Number formats), and the reference model computes it
+bit-exactly.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - core clock, 1474.56 MHz
+   * - ``clk_cfg``
+     - 1
+     - in
+     - 
+     - register clock, 737.28 MHz, rising edges aligned with ``clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``rst_cfg_n``
+     - 1
+     - in
+     - async
+     - register bank reset, active low
+   * - ``grid_tdata``
+     - 64
+     - in
+     - ``clk``
+     - two tones of one antenna
+   * - ``grid_tvalid``, ``grid_tlast``
+     - 1
+     - in
+     - ``clk``
+     - 
+   * - ``grid_tready``
+     - 1
+     - out
+     - ``clk``
+     - 
+   * - ``coef_tdata``
+     - 32
+     - in
+     - ``clk``
+     - one coefficient in bits 23:0, bits 31:24 ignored
+   * - ``coef_tvalid``, ``coef_tlast``
+     - 1
+     - in
+     - ``clk``
+     - 
+   * - ``coef_tready``
+     - 1
+     - out
+     - ``clk``
+     - 
+   * - ``out_tdata``
+     - 64
+     - out
+     - ``clk``
+     - two time samples of one antenna
+   * - ``out_tid``
+     - 4
+     - out
+     - ``clk``
+     - antenna of the beat
+   * - ``out_tvalid``, ``out_tlast``
+     - 1
+     - out
+     - ``clk``
+     - 
+   * - ``out_tready``
+     - 1
+     - in
+     - ``clk``
+     - 
+   * - ``cfg_awaddr``, ``cfg_araddr``
+     - 12
+     - in
+     - ``clk_cfg``
+     - byte address
+   * - ``cfg_awvalid``, ``cfg_wvalid``, ``cfg_bready``, ``cfg_arvalid``,
+       ``cfg_rready``
+     - 1
+     - in
+     - ``clk_cfg``
+     - 
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - ``clk_cfg``
+     - 
+   * - ``cfg_wstrb``
+     - 4
+     - in
+     - ``clk_cfg``
+     - byte strobes
+   * - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``,
+       ``cfg_rvalid``
+     - 1
+     - out
+     - ``clk_cfg``
+     - 
+   * - ``cfg_bresp``, ``cfg_rresp``
+     - 2
+     - out
+     - ``clk_cfg``
+     - always OKAY (0)
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - ``clk_cfg``
+     - 
+   * - ``cfg_irq``
+     - 1
+     - out
+     - ``clk_cfg``
+     - level, high while an enabled interrupt status bit is set
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - 24
+     - in
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - 24
+     - out
+     - 
+     - scan chain outputs, driven low until scan is stitched
+
+The AXI4-Lite port has no ``cfg_awprot`` or ``cfg_arprot``, because the
+register bank makes no use of them.
+
+Streams
+-------
+
+Every stream follows AXI4-Stream. A beat moves in a cycle in which both
+``tvalid`` and ``tready`` are high. Every ``tready`` and ``tvalid`` output is
+low from the cycle after its domain's reset is seen at the aligned reset
+flop until that domain has left reset (Llanquihue-CFR plan, Clocks, resets
+and modes), and the core accepts nothing during that time.
+
+Grid input
+~~~~~~~~~~
+
+A grid beat carries tones ``2t`` (bits 31:0) and ``2t + 1`` (bits 63:32)
+of one antenna, each as I in the low and Q in the high half. A symbol is
+2,304 beats, antenna 0 to 15, 144 beats an antenna, with ``grid_tlast`` on
+the last beat. A symbol is accepted only while the enable bit is set, the
+core-reset bit is clear and the previous symbol's final pass has read its
+last grid word. Within a symbol, ``grid_tready`` drops for a cycle whenever
+the target macros are busy with the lanes.
+
+A ``grid_tlast`` on any beat but the 2,304th, or its absence on the
+2,304th, is a framing error. The symbol is discarded, the grid framing
+status bit is set, and the stream then discards beats up to and including
+the next ``grid_tlast``. Discarded beats are counted.
+
+Coefficient input
+~~~~~~~~~~~~~~~~~
+
+A coefficient beat carries one coefficient in bits 23:0 (I in 11:0, Q in
+23:12). A set is 384 beats in antenna, group, user order (user fastest,
+then group, then antenna), with ``coef_tlast`` on the last beat. A set is
+written to the free slot of the coefficient memory. ``coef_tready`` is low
+while no slot is free (one slot active and the other holding a complete set
+that is waiting for the next symbol), and while the core-reset bit is set.
+
+A set becomes active at the start of the next symbol, that is at the first
+iteration's start. A set that arrives during a symbol never affects that
+symbol. If a second complete set arrives before the first is activated,
+the stream waits (``coef_tready`` low) until the swap frees a slot. A
+symbol whose iteration would start while no complete set has ever been
+received waits with its grid loaded until one arrives.
+
+A ``coef_tlast`` in the wrong place is a framing error: the partial set is
+discarded, its slot stays free, the coefficient framing status bit is set,
+and the stream discards beats up to and including the next ``coef_tlast``.
+Discarded beats are counted.
+
+Output
+~~~~~~
+
+An output beat carries time samples ``2t`` (bits 31:0) and ``2t + 1``
+(bits 63:32) of the antenna in ``out_tid``, I low and Q high. Each antenna
+gives 256 beats in time order, and ``out_tlast`` marks its last beat.
+Beats of two antennas may interleave. The order within one antenna is
+fixed. ``out_tdata``, ``out_tid`` and ``out_tlast`` stay stable while
+``out_tvalid`` is high and ``out_tready`` low. Backpressure stalls the
+whole core through the hold (Llanquihue-CFR plan, Hold) and loses nothing.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reads of unlisted addresses
+return 0, and writes to them are ignored. Write strobes apply per byte to
+read-write registers. Every write and read completes with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43465202
+     - 31:8 ``0x434652``, 7:0 ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``enable``: symbols may start
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - 
+     - 0 ``clear_core_reset``, 1 ``clear_status``, 2 ``inject``; writing 1
+       to a bit issues that command, reads return 0
+   * - 0x00C
+     - ``RESUME``
+     - RW
+     - 0
+     - 0 ``grid_mid_packet``, 1 ``coef_mid_packet``: sampled by
+       ``clear_core_reset``
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 
+     - 0 ``core_reset``, 1 ``busy``, 2 ``slot_valid[0]``, 3
+       ``slot_valid[1]``, 4 ``active_slot``, 5 ``grid_framing``, 6
+       ``coef_framing``, 7 ``ded``, 8 ``symbol_done``
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - enables for ``STATUS`` bits 5 to 8
+   * - 0x018
+     - ``CLIP_LEVEL``
+     - RW
+     - 0xFFFF
+     - 15:0 clip level ``C``
+   * - 0x01C
+     - ``RESIDUAL_GAIN``
+     - RW
+     - 5
+     - 3:0 ``G``; values over 9 are taken as 9
+   * - 0x020 + 8u
+     - ``USER_MOD[u]``
+     - RW
+     - 0
+     - 1:0 modulation code of user ``u`` (0 to 3)
+   * - 0x024 + 8u
+     - ``USER_PREF[u]``
+     - RW
+     - 0
+     - 31:0 reference power of user ``u``
+   * - 0x040
+     - ``SEC_COUNT``
+     - RO
+     - 0
+     - 15:0 corrected single-bit errors, saturating
+   * - 0x044
+     - ``DED_COUNT``
+     - RO
+     - 0
+     - 15:0 double-bit errors, saturating
+   * - 0x048
+     - ``GRID_DISCARD``
+     - RO
+     - 0
+     - 15:0 grid beats discarded, saturating
+   * - 0x04C
+     - ``COEF_DISCARD``
+     - RO
+     - 0
+     - 15:0 coefficient beats discarded, saturating
+   * - 0x050
+     - ``SYMBOL_CYCLES``
+     - RO
+     - 0
+     - 15:0 cycles of the last completed symbol, first grid beat to last
+       output beat
+   * - 0x054
+     - ``SYMBOL_COUNT``
+     - RO
+     - 0
+     - 15:0 completed symbols, wrapping
+   * - 0x058
+     - ``INJECT``
+     - RW
+     - 0
+     - 10:0 word, 12:11 macro (0 to 2), 14:13 lane mask, 20:15 first bit,
+       26:21 second bit, 27 ``double``
+
+``STATUS`` bits 0 and 5 to 8 are sticky in the ``clk`` domain.
+``core_reset`` is set by a reset of ``clk`` and cleared only by
+``clear_core_reset``. Bits 5 to 8 are cleared by ``clear_status``, which
+also clears the four counters. ``symbol_done`` is set when a symbol's last
+output beat moves. ``busy`` is high from a symbol's first grid beat to its
+last output beat. ``slot_valid[i]`` is high while slot ``i`` holds a
+complete set, and ``active_slot`` names the slot in use. ``cfg_irq`` is the
+OR of ``STATUS`` bits 5 to 8 each ANDed with its enable.
+
+``inject`` arms a one-shot error injection in each lane of the lane mask:
+the next write to that word of that grid macro of the lane has the first
+bit (0 to 38) inverted, and also the second bit when ``double`` is set. A
+write that arrives while an earlier injection is still armed replaces it.
+
+``CTRL``, ``CLIP_LEVEL``, ``RESIDUAL_GAIN``, ``USER_MOD`` and
+``USER_PREF`` are sampled by the core at the start of each symbol's first
+iteration. A register write during a symbol therefore takes effect at the
+next symbol.
+
+Each command bit is a toggle in the register bank, inverted by a write of
+1, and the core acts once on each change. A write to ``COMMAND`` with
+several bits set issues each command once.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a grid input write and a lane access on one grid macro in one cycle
+     - the lane access goes first; the input beat waits with ``grid_tready``
+       low
+   * - a lane write and a lane read on one grid macro
+     - the read goes first; the write waits in the macro's write buffer,
+       and a full buffer raises the hold
+   * - a coefficient set arriving during a symbol
+     - it fills the free slot and becomes active at the next symbol start
+   * - a register write during a symbol
+     - it takes effect at the next symbol start
+   * - two SEC-DED events in one cycle (two lanes)
+     - both are counted
+   * - ``clear_status`` in the cycle of a counted event
+     - the clear wins, and the event is not counted
+   * - an AXI4-Lite write and read in the same cycle
+     - both complete; the order between them is free
+   * - a reset of ``clk`` during a transfer
+     - see Reset behaviour
+   * - a reset of ``clk_cfg`` during a transfer
+     - see Reset behaviour
+
+Reset behaviour
+---------------
+
+A reset of ``clk`` alone aborts the symbol in flight, discards the grid and
+the output FIFO, returns both coefficient slots to empty and sets
+``core_reset``. ``grid_tready`` and ``coef_tready`` stay low until software
+issues ``clear_core_reset``. The command samples ``RESUME``: a stream whose
+bit is set discards beats up to and including its next ``tlast``, and a
+stream whose bit is clear takes its next beat as the first of a packet. An
+output packet in progress ends without ``out_tlast``, and ``out_tvalid``
+stays low from the reset on. The register bank is not affected and keeps
+its settings. The counters in the ``clk`` domain return to 0.
+
+A reset of ``clk_cfg`` alone returns every register to its reset value,
+drops any AXI4-Lite transaction in progress, and holds every AXI4-Lite
+ready and valid output low until it ends. The core finishes a symbol in
+flight with the configuration sampled at its start and starts no further
+symbol until ``enable`` is set again. The stream ports are not affected.
+
+While either domain is in reset, the core takes no command, and the reset
+of one domain issues no command to the other.

@@ -1,0 +1,490 @@
+Llanquihue-CFR plan
+===================
+
+Llanquihue-CFR is the crest-factor reduction block of the baseband ASIC in a
+16T16R massive-MIMO radio unit. It takes one precoded OFDM symbol as a
+frequency-domain grid of 16 antennas by 288 tones, clips the time-domain
+peaks of every antenna in two iterations while holding the error that each
+of four users receives within the EVM budget of its modulation, and streams
+the symbol out in the time domain. The block is hardened as one flat ASAP7
+macro. The level and the top module are both named ``cfr``.
+
+The carrier is one 10 MHz NR carrier at 30 kHz subcarrier spacing (24
+resource blocks, 288 tones) on a 512-point FFT at 15.36 Msps. The core clock
+runs at 96 times the sample rate.
+
+This document is the specification. The register map, port behaviour and
+every rule that a testbench needs to check the block from its pins are in
+the interface specification (Llanquihue-CFR interface, all sections). The
+reference model in ``model/`` implements the arithmetic below bit-exactly,
+and the RTL matches it.
+
+Sizing
+------
+
+The sizing parameter is ``LANES``, the number of transform lanes, with a
+range of 1 to 2. The block is built with ``LANES = 2``. Every figure in this
+document is for two lanes unless it says otherwise.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk``
+     - 678.168 ps (1474.56 MHz)
+     - chip clock root
+     - datapath, memories, grid, coefficient and output streams
+   * - ``clk_cfg``
+     - 1356.336 ps (737.28 MHz)
+     - the same root divided by two in the chip's clock controller, rising
+       edges aligned with ``clk``
+     - AXI4-Lite port and the register bank
+
+Both clocks enter on their own ports and are timed against each other as
+synchronous clocks. Paths between the register bank and the core are
+ordinary single-cycle paths of ``clk``, and no synchronizer sits between
+them. Because a ``clk_cfg`` flop samples only every second ``clk`` edge, no
+one-cycle pulse crosses in either direction. Event counters, sticky status
+bits and the symbol cycle count live in the ``clk`` domain and are read by
+the register bank as stable values. Commands from the register bank are
+toggles, which the core edge-detects in ``clk``.
+
+The skew between the two clock ports at the macro boundary must stay within
+30 ps (integration notes, Clocks). The constraints add this figure to the
+setup and hold uncertainty of every path between the two clocks, in both
+directions.
+
+Each domain has its own asynchronous active-low reset, ``rst_n`` for ``clk``
+and ``rst_cfg_n`` for ``clk_cfg``. Each passes through a reset synchronizer
+of two flops (asynchronous assertion, release after two edges of its clock)
+and then through two more flops of its clock. Assertion and release of the
+last flop are both aligned to the clock. Every synchronous reset, every
+clock-gate override and every ready and valid mask is driven from that last
+flop, so a reset of one domain changes no handshake or level that the other
+domain or a neighbour samples inside its setup window. Every other flop is
+reset synchronously, because the ASAP7 scan flop has no reset pin.
+
+The unit clock gates are forced open while the aligned reset is asserted,
+and the aligned reset lasts at least three edges after the gates open, so
+gated flops see their reset.
+
+A reset of ``clk`` alone aborts the symbol in flight, discards the grid and
+the output FIFO, and returns both coefficient slots to empty. An output
+packet in progress ends without ``out_tlast``. The core sets its sticky
+core-reset bit, which keeps ``grid_tready`` and ``coef_tready`` low and
+stops new symbols until software clears it. The clear command also states,
+for each input stream, whether its source was left in the middle of a
+packet. A stream marked so discards beats up to and including its next
+``tlast`` and counts them. A stream not marked so takes its next beat as the
+first beat of a packet. The register bank keeps its settings.
+
+A reset of ``clk_cfg`` alone returns the registers to their reset values and
+drops any AXI4-Lite transaction in progress. The core finishes the symbol in
+flight with the configuration that it sampled at that symbol's start, and
+starts no further symbol until software enables it again, because the enable
+bit resets to 0.
+
+While either domain is in reset, the core's edge detectors load the present
+value of every command toggle, so the reset of one side never creates or
+loses a command on the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``constraints/cfr_func.sdc``
+     - ``clk``, ``clk_cfg`` as above
+     - ``scan_en = 0``
+   * - ``shift``
+     - ``constraints/cfr_shift.sdc``
+     - ``clk`` and ``clk_cfg`` both driven by the tester at 5.0 ns
+       (200 MHz), in phase
+     - ``scan_en = 1``
+
+Number formats
+--------------
+
+Samples are 16-bit two's complement I and Q, coefficients 12-bit two's
+complement I and Q with 11 fractional bits. A sample word holds I in bits
+15:0 and Q in bits 31:16. A coefficient word holds I in bits 11:0 and Q in
+bits 23:12.
+
+Every arithmetic step rounds half up and saturates. Rounding a value ``v``
+by ``n`` bits is ``floor((v + 2^(n-1)) / 2^n)``, which is an arithmetic
+right shift after adding half. Saturation to 16 bits clamps to
+[-32768, 32767]. Where this document writes ``sat16(...)`` it means
+saturation of the exact integer inside.
+
+Tone and bin mapping
+~~~~~~~~~~~~~~~~~~~~
+
+Tone ``k`` (0 to 287) is FFT bin ``(k + 368) mod 512``. Tones 0 to 143 are
+bins 368 to 511 and tones 144 to 287 are bins 0 to 143. The other 224 bins
+are out of band. They are zero at the inverse FFT input and dropped at the
+forward FFT output. Precoding group ``g`` of tone ``k`` is ``k / 48`` (six
+groups of four resource blocks).
+
+Transform
+~~~~~~~~~
+
+One engine serves both directions. It takes the 512 input samples in
+bit-reversed order and gives the output in natural order. Input sample
+``n`` of a frame (in time) is element ``br(n)`` of the transform input,
+where ``br`` reverses the nine bits of the index.
+
+The arithmetic is a radix-2\ :sup:`2` decimation-in-time transform in nine
+radix-2 stages, ``s = 0`` to ``8``, with span ``h = 2^s``. The array ``a``
+holds the frame in arrival order (bit-reversed). Each stage does, in order:
+
+1. Twiddle multiply, before stages 2, 4, 6 and 8 only. Before stage
+   ``s`` = 2, 4 or 6, element ``i`` with ``r = i mod 4h``, quarter
+   ``q = r / h`` and ``k = r mod h`` is multiplied by ``W(m)`` with
+   ``m = e * 128 / h`` and ``e`` = 0, ``2k``, ``k`` and ``3k`` for
+   ``q`` = 0, 1, 2 and 3. Before stage 8, element ``i`` with
+   ``i >= 256`` is multiplied by ``W(i - 256)``.
+2. Trivial rotation, in stages 1, 3, 5 and 7 only. The lower element ``i``
+   of a pair (``i mod 2h >= h``) whose offset ``(i mod 2h) - h`` is at
+   least ``h/2`` is multiplied by ``W(128)``.
+3. Butterfly. For every ``i`` with ``i mod 2h < h``, with ``u = a[i]`` and
+   ``v = a[i + h]``, ``a[i] = sat16(round1(u + v))`` and
+   ``a[i + h] = sat16(round1(u - v))``, where ``round1(x)`` is
+   ``floor((x + 1) / 2)``, applied to I and Q apart.
+
+After stage 8, ``a`` holds the output in natural order, scaled by 1/512.
+
+``W(m)`` for ``m`` = 0 to 511 is ``exp(-2 pi j m / 512)`` for the forward
+transform and ``exp(+2 pi j m / 512)`` for the inverse one. Four values are
+exact and take no multiplier:
+
+- ``m = 0``: the sample passes unchanged.
+- ``m = 256``: both parts are negated, with saturation (``-(-32768)`` gives
+  32767).
+- ``m = 128``: forward ``(I, Q) -> (Q, sat16(-I))``, inverse
+  ``(I, Q) -> (sat16(-Q), I)``.
+- ``m = 384``: forward ``(I, Q) -> (sat16(-Q), I)``, inverse
+  ``(I, Q) -> (Q, sat16(-I))``.
+
+Every other ``m`` uses a table of 16-bit constants
+``c(m) = floor(32768 cos(2 pi m / 512) + 0.5)`` and
+``s(m) = floor(32768 sin(2 pi m / 512) + 0.5)``, computed in IEEE double
+precision. The twiddle is ``(wr, wi) = (c(m), -s(m))`` forward and
+``(c(m), s(m))`` inverse, and the product is
+
+- ``I' = sat16(round15(I * wr - Q * wi))``
+- ``Q' = sat16(round15(I * wi + Q * wr))``
+
+with ``round15(x) = floor((x + 2^14) / 2^15)``. The table is generated by
+the model (``model/twiddle.py``) into ``rtl/cfr_twiddle.vh``.
+
+Clipper
+~~~~~~~
+
+For each time sample ``x = (I, Q)`` of an inverse transform in an iteration:
+
+- ``P = I^2 + Q^2`` (unsigned, 32 bits) and ``mag = isqrt(P)``, the floor of
+  the square root.
+- If ``mag <= C``, the clip level, the sample is unchanged and the residual
+  is zero.
+- Otherwise ``scale = floor((floor(C * 2^16 / mag) + 1) / 2)``, the clip
+  scale with 15 fractional bits, and the clipped sample is
+  ``y = (sat16(round15(I * scale)), sat16(round15(Q * scale)))``.
+- The residual is ``r = y - x`` per part, and the gained residual is
+  ``sat16(r * 2^G)`` per part.
+
+``C`` is the 16-bit clip level and ``G`` the residual gain (0 to 9, default
+5), both sampled at the start of the symbol.
+
+Distortion
+~~~~~~~~~~
+
+The forward transform of the gained residual gives bins ``F``. Each in-band
+bin is returned to grid scale as ``D = sat16(F * 2^(9 - G))`` per part and
+is the distortion of its tone for that antenna.
+
+Projection
+~~~~~~~~~~
+
+For user ``u``, antenna ``a`` and tone ``k`` in group ``g``, with
+coefficient ``c = c[a][g][u]``:
+
+- ``pI = DI * cI - DQ * cQ`` and ``pQ = DI * cQ + DQ * cI``
+- ``t = (sat16(round11(pI)), sat16(round11(pQ)))`` with
+  ``round11(x) = floor((x + 1024) / 2048)``
+
+The current error of user ``u`` on tone ``k`` is accumulated over the
+antennas in order 0 to 15: the first antenna writes ``e = t``, and each
+later one ``e = sat16(e + t)`` per part.
+
+Budget check and tone scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget of user ``u`` is ``B = floor(Pref * K / 65536)``, where ``Pref``
+is the user's 32-bit reference power and ``K`` is 2007, 1024, 419 or 80 for
+modulation code 0 (QPSK, 17.5% EVM), 1 (16QAM, 12.5%), 2 (64QAM, 8%) and 3
+(256QAM, 3.5%). Both are sampled at the start of the symbol.
+
+Once the current error ``e`` of all four users on tone ``k`` is complete,
+with ``m`` the user's cumulative error (zero in the first iteration):
+
+- ``A = mI^2 + mQ^2``, ``X = mI * eI + mQ * eQ`` and ``E = eI^2 + eQ^2``
+- scale ``s`` (0 to 8, in eighths) passes for the user when
+  ``64 A + 16 s X + s^2 E <= 64 B``, an exact integer test of
+  ``|m + (s/8) e|^2 <= B``
+- the tone scale is the largest ``s`` that passes for all four users, and
+  0 if none does
+- the cumulative error becomes ``m' = sat16(m + round3(s * e))`` per part,
+  with ``round3(x) = floor((x + 4) / 8)``
+
+The tone scale of the first iteration is ``s1`` and of the second ``s2``.
+
+Grid update
+~~~~~~~~~~~
+
+The next pass reads the working grid ``X`` and the distortion grid ``D``
+and applies ``X' = sat16(X + round3(s * D))`` per part before the inverse
+transform. The second iteration writes ``X'`` back to the working grid. The
+first iteration reads no distortion grid and uses ``X`` unchanged. The final
+pass applies ``s2`` and ``D2`` and streams the inverse transform of the
+result out without clipping.
+
+Data flow and units
+-------------------
+
+A symbol runs two iterations and a final pass. In each iteration every
+antenna goes through an inverse FFT, the clipper and a forward FFT, which
+gives its distortion on the 288 tones. The MAC lanes project that
+distortion onto the four users as it leaves the FFT. The budget unit
+follows the last antenna tone by tone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - function
+   * - grid sequencer
+     - ``cfr_grid_seq``
+     - 1
+     - slot schedule, grid input writes, grid macro arbitration and write
+       buffers, SEC-DED, hold, output merge
+   * - transform lane
+     - ``cfr_lane`` (``cfr_fft``, ``cfr_clip``)
+     - ``LANES``
+     - 512-point radix-2\ :sup:`2` single-path delay feedback engine for both
+       directions, clipper
+   * - user-error MAC lane
+     - ``cfr_mac``
+     - 4
+     - one complex multiply-accumulate per cycle, one lane per user
+   * - coefficient register file
+     - ``cfr_coef_rf``
+     - 1
+     - 96 entries of 24 bits, four read and two write ports, standard cells
+   * - budget check and rescale unit
+     - ``cfr_budget``
+     - 1
+     - one tone per cycle for all four users, tone-scale table
+   * - coefficient loader
+     - ``cfr_coef_load``
+     - 1
+     - coefficient stream into the two slots of the coefficient memory,
+       slot swap, register file loading
+   * - register bank
+     - ``cfr_csr``
+     - 1
+     - AXI4-Lite registers in ``clk_cfg``
+
+The engine takes its input in bit-reversed order and gives natural order.
+The inverse transform therefore reads the working grid at bit-reversed bin
+addresses and streams natural time order to the clipper, and the final pass
+streams natural order to the output. The forward transform needs
+bit-reversed time order, so the clipper's residual is written to a 512-word
+reorder buffer and read back at bit-reversed addresses. Because the forward
+transform works on the residual, its in-band output is the distortion
+itself, and the original grid is not read again.
+
+The engine tolerates gaps in its input. Each stage moves its delay line and
+its position counter only on a valid input sample, while the pipeline
+registers between stages run freely. A gap at the input therefore leaves
+the engine as a gap of the same length, P cycles later, where P is the
+engine's pipeline depth. The second half of a frame leaves the last stage
+only while the next frame's first half enters it, so idle and drain slots
+feed the engine 512 zero samples, whose output is discarded.
+
+Schedule
+~~~~~~~~
+
+A slot is ``512 + 16`` cycles: a gap of 16 cycles in which the lanes read
+nothing, then 512 reads. The gap lets the last residual of an inverse
+transform reach the reorder buffer before the forward transform that follows
+two slots later reads it, whatever the pipeline depths of the engine and
+the clipper up to 64 cycles. Because the gap is even, consecutive in-band
+bins still reach the accumulators in cycles of opposite parity.
+
+Each lane runs its eight antennas ``a0`` to ``a7`` (global antennas
+``2 * ai + lane``) in this order, one entry a slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - ...
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - lane 0
+     - I a0
+     - I a1
+     - F a0
+     - I a2
+     - F a1
+     - ...
+     - I a7
+     - F a6
+     - idle
+     - F a7
+     - drain
+     -
+   * - lane 1
+     -
+     - I a0
+     - I a1
+     - F a0
+     - I a2
+     - ...
+     - F a5
+     - I a7
+     - F a6
+     - idle
+     - F a7
+     - drain
+
+``I`` is an inverse transform read from the grid and ``F`` a forward
+transform read from a reorder buffer. A lane's distortion leaves the engine
+in the slot after its ``F``, so lane 0 feeds the MAC lanes in odd slots and
+lane 1 in even slots, and the MAC lanes see global antennas 0 to 15 in
+order. An iteration takes 19 slots (10,032 cycles). The budget step follows
+the last distortion tone by tone. The next iteration starts once the budget
+unit has written the last tone scale.
+
+The final pass has no forward transform and no MAC traffic, so both lanes
+run it together: ``I a0`` to ``I a7`` and a drain, nine slots.
+
+The first iteration starts once antenna 0 is loaded, the active coefficient
+slot is complete and the enable bit is set. Before each slot of the first
+iteration, both lanes wait at the slot boundary until every antenna that
+the slot reads is completely written, so a grid input slower than one beat
+a cycle never lets a lane overtake it. The next symbol's first beat is
+accepted once the final pass has read the last grid word of the current
+symbol. The next symbol's first iteration starts once the final pass has
+drained.
+
+With no holds a symbol takes about 25,300 cycles from its first grid beat
+to its last output beat (47 slots of 528 cycles, the 144 cycles that load
+antenna 0, two budget tails and the output pipeline), against the limit of
+26,000. The reference model computes the figure exactly for its schedule
+(``model/schedule.py``).
+
+With one lane, lane 0 runs all sixteen antennas in the same pattern with an
+iteration of 35 slots, and a symbol takes about 48,000 cycles.
+
+Hold
+~~~~
+
+One registered hold, decided a cycle ahead, freezes both lanes, the MAC
+lanes and the accumulator read-modify-write together. It is raised when a
+write buffer of a grid macro or the output FIFO could overflow in the next
+cycle, and while the lanes wait at a slot boundary for input. The lanes'
+MAC windows therefore never overlap, and the odd write-back latency of the
+accumulators is counted in active cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - contents
+   * - ``u_grid_mem[0..5]``
+     - ``fakeram7_2048x39``
+     - 6
+     - macros 0 to 2 serve lane 0 (even antennas) and 3 to 5 lane 1 (odd
+       antennas); with one lane, lane 0 uses both groups
+   * - ``u_acc_cur[0..1]``
+     - ``fakeram_256x128``
+     - 2
+     - current error of even and odd tones, four users of 16-bit I/Q a word
+   * - ``u_acc_cum[0..1]``
+     - ``fakeram_256x128``
+     - 2
+     - cumulative error of even and odd tones, same format
+   * - ``u_coef_mem``
+     - ``fakeram_256x128``
+     - 1
+     - two coefficient slots, four users' coefficients of one antenna and
+       group a word
+   * - ``u_lane[l].u_delay256``
+     - ``fakeregfile_128x64``
+     - 1 a lane
+     - engine delay of 256 samples, two samples a word
+   * - ``u_lane[l].u_delay128``
+     - ``fakeregfile_64x64``
+     - 1 a lane
+     - engine delay of 128 samples, two samples a word
+
+Grid words are 32-bit samples with a (39,32) SEC-DED code. A single-bit
+error is corrected and counted, and a double-bit error is counted and
+flagged, and its data bits are used as read. In grid macro ``m`` of a lane,
+the working grid holds tones with ``k mod 3 = m`` (word
+``96 * ai + k / 3``) and the distortion grid tones with
+``(k + 1) mod 3 = m`` (word ``768 + 96 * ai + ((k + 1) / 3) mod 96``), so the two reads of one tone fall in
+different macros. The two reorder buffers of 512 words are striped over the
+three macros by time index (macro ``n mod 3``, word
+``1536 + 171 * b + n / 3`` for buffer ``b``). Writes wait in a write buffer
+of four entries per macro for a free cycle. Reads have priority, because
+they feed the engine on a fixed schedule. Input writes from the grid stream
+take any cycle left free and hold ``grid_tready`` low otherwise.
+
+The current-error words are read and written once per in-band distortion
+sample. Consecutive in-band bins alternate between the even and the odd
+macro, and the write-back latency is odd, so no single-port macro is read
+and written in the same cycle. The budget unit uses the same scheme on the
+cumulative macros. The tone-scale table (288 entries of 4 bits, two read
+ports) is flops in the budget unit. Every macro output is registered before
+any logic.
+
+The coefficient register file holds, for each lane, the current and the
+next antenna's 24 coefficients (six groups by four users). It is loaded
+from the coefficient memory at two entries a cycle while the current
+entries are read. Entries for the first antennas of a symbol are loaded
+only after the slot swap at that symbol's start. Each read port serves one
+user and takes exactly one cycle from its address register to the MAC
+operand register.
+
+All macros use the kit's views, which are typical only. Timing through them
+carries the 10% derate that sign-off applies, and macro timing and power in
+these documents are estimates. The project writes its own behavioural
+models of ``fakeregfile_128x64`` and ``fakeregfile_64x64``, whose shipped
+models have the wrong ports.

@@ -1,0 +1,236 @@
+Llanquihue-CFR units
+====================
+
+This document gives the boundaries between the units of ``cfr``, so that
+each can be built and tested on its own. The arithmetic is in the plan
+(Llanquihue-CFR plan, Number formats) and the port behaviour in the
+interface specification. Every unit is clocked by ``clk`` unless it says
+otherwise and takes a synchronous active-high reset ``rst`` from the
+aligned reset flop of its domain. ``en`` is the inverse of the hold: a unit
+that takes ``en`` advances none of its pipeline while ``en`` is low.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - notes
+   * - ``u_rst_core``, ``u_rst_cfg``
+     - ``cfr_reset_sync``
+     - two synchronizer flops, then two aligned flops
+   * - ``u_cg_*``
+     - ``cfr_clock_gate``
+     - one gate a unit beside the clock root, ``ICGx1_ASAP7_75t_R`` inside
+   * - ``u_csr``
+     - ``cfr_csr``
+     - register bank, ``clk_cfg``
+   * - ``u_status``
+     - ``cfr_status``
+     - command edge detection, sticky status and counters in ``clk``
+   * - ``u_seq``
+     - ``cfr_grid_seq``
+     - owns ``u_grid_mem[0..5]`` through ``cfr_sram_2048x39``
+   * - ``u_lane[l]``
+     - ``cfr_lane``
+     - ``u_fft`` (``cfr_fft``, with ``u_delay256`` and ``u_delay128``),
+       ``u_clip`` (``cfr_clip``)
+   * - ``u_macs``
+     - ``cfr_mac_array``
+     - ``u_mac[0..3]`` (``cfr_mac``), ``u_coef_rf`` (``cfr_coef_rf``),
+       ``u_acc_cur[0..1]`` through ``cfr_sram_256x128``
+   * - ``u_budget``
+     - ``cfr_budget``
+     - owns ``u_acc_cum[0..1]`` and the tone-scale table
+   * - ``u_coef``
+     - ``cfr_coef_load``
+     - owns ``u_coef_mem``
+
+Macro wrappers
+--------------
+
+Each wrapper has the macro's own pins under the names ``ce``, ``we``,
+``addr``, ``wdata`` and ``rdata`` (``cfr_sram_2048x39``,
+``cfr_sram_256x128``), or ``wen``, ``waddr``, ``wdata``, ``ren``,
+``raddr``, ``rdata`` (``cfr_regfile_128x64``, ``cfr_regfile_64x64``), and
+the instance inside is named ``u_ram``. Read data appear on ``rdata`` after
+the rising edge that follows the read, and stay until the next read. A
+single-port macro reads and writes in one cycle only by writing; its read
+data are then undefined. The wrapper's ``wmask`` pins on the register files
+are tied high. The models in ``models/`` replace the kit's, whose
+single-port write ORs the new word into the old one and whose register-file
+models have the wrong ports.
+
+``cfr_lane``
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``en``
+     - in
+     - 1
+     - hold inverse
+   * - ``in_valid``
+     - in
+     - 1
+     - a sample enters the engine
+   * - ``in_data``
+     - in
+     - 32
+     - sample, I in 15:0 and Q in 31:16
+   * - ``in_inverse``
+     - in
+     - 1
+     - 1 for an inverse frame, 0 for a forward frame; constant within a
+       frame
+   * - ``in_clip``
+     - in
+     - 1
+     - 1 for an inverse frame of an iteration, whose output goes to the
+       clipper; constant within a frame
+   * - ``clip_level``, ``gain``
+     - in
+     - 16, 4
+     - the symbol's ``C`` and ``G``, stable during a symbol
+   * - ``out_valid``
+     - out
+     - 1
+     - an engine output sample, in natural order
+   * - ``out_index``
+     - out
+     - 9
+     - its bin (forward) or time (inverse) index
+   * - ``out_inverse``, ``out_clip``
+     - out
+     - 1
+     - the flags of the frame the sample belongs to
+   * - ``out_data``
+     - out
+     - 32
+     - inverse frame: the transform output; forward frame: the distortion
+       ``sat16(F * 2^(9 - G))``
+   * - ``res_valid``
+     - out
+     - 1
+     - a gained residual, for frames with ``in_clip``
+   * - ``res_index``
+     - out
+     - 9
+     - its time index
+   * - ``res_data``
+     - out
+     - 32
+     - the gained residual ``sat16(r * 2^G)``
+
+Every frame is exactly 512 valid samples. The engine's position counters
+start at 0 after reset and count valid samples, so no frame marker is
+needed. Gaps of any length may fall between or inside frames. The lane has
+a fixed pipeline depth: a sample that enters in a cycle with ``en`` high
+leaves ``P`` such cycles after the engine's inherent delay, and the sum of
+the engine's and the clipper's pipeline depths is at most 48 cycles.
+
+``cfr_grid_seq``
+----------------
+
+It owns the symbol and slot counters, the grid input, the six grid macros
+and their write buffers, SEC-DED, the hold and the output FIFO and merge.
+It drives both lanes, writes residuals into the reorder buffers, writes
+each in-band distortion sample into the distortion grid and passes it to
+the MAC array.
+
+Distortion stream to ``u_macs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``dist_valid``
+     - 1
+     - an in-band distortion sample of one antenna and tone
+   * - ``dist_data``
+     - 32
+     - the sample ``D``
+   * - ``dist_tone``
+     - 9
+     - tone ``k``
+   * - ``dist_antenna``
+     - 4
+     - global antenna
+   * - ``dist_lane``
+     - 1
+     - lane that produced it (0 with one lane)
+   * - ``dist_first``, ``dist_last``
+     - 1
+     - antenna 0 (write the current error) and antenna 15 (pass the
+       result to the budget unit)
+   * - ``dist_iter``
+     - 1
+     - 0 in the first iteration, 1 in the second
+
+Other signals of the sequencer:
+
+- ``iter_start`` (out, pulse): an iteration begins; the coefficient loader
+  fills the register file for antennas 0 and 1 (antenna 0 alone with one
+  lane) from the active slot, and ``coef_busy`` stays high until it has.
+- ``window_start``, ``window_lane``, ``window_antenna`` (out, pulse): the
+  MAC window of that antenna begins; the loader fills the lane's other bank
+  with the lane's next antenna.
+- ``symbol_start`` (out, pulse) with ``coef_ready`` (in): the first
+  iteration may begin only while ``coef_ready`` is high; the pulse swaps in
+  a pending set.
+- ``scale_addr[l]``, ``scale_data[l]`` (4 bits): the two read ports of the
+  tone-scale table, combinational from a registered address.
+- ``budget_done`` (in, pulse): the last tone scale of the iteration is
+  written.
+- ``hold`` (out): registered; ``en = !hold`` for the lanes, the MAC array
+  and the budget unit.
+
+``cfr_mac_array``
+-----------------
+
+For each distortion sample it reads the four coefficients of the antenna's
+group from the register file, forms the four users' products and
+accumulates them into ``u_acc_cur``. For an antenna with ``dist_last`` it
+passes the four users' completed current errors, the tone and
+``dist_iter`` to the budget unit (``cur_valid``, ``cur_tone``, ``cur_iter``,
+``cur_error`` of 128 bits, user ``u`` in bits ``32u + 31 : 32u``).
+
+Register file entry ``e = 48 * lane + 24 * bank + 4 * group + user``, with
+``bank = (antenna / LANES) mod 2``. Write ports take two entries a cycle
+from the loader (``rf_we[1:0]``, ``rf_waddr0``, ``rf_waddr1``,
+``rf_wdata0``, ``rf_wdata1``).
+
+``cfr_budget``
+--------------
+
+It takes ``cur_*`` from the MAC array, reads the cumulative error from
+``u_acc_cum`` (zero when ``cur_iter`` is 0), computes the tone scale and the
+new cumulative error, writes both, and raises ``budget_done`` after the
+last tone of the iteration (bin 511, tone 143, arrives last).
+The per-user budgets are computed once a symbol from the sampled
+``USER_MOD`` and ``USER_PREF``.
+
+``cfr_coef_load``
+-----------------
+
+It takes the coefficient stream, writes sets into the free slot of
+``u_coef_mem`` (word ``96 * slot + 6 * antenna + group``, user ``u`` in
+bits ``24u + 23 : 24u``), keeps the slot state, swaps at ``symbol_start``,
+and fills the register file on ``iter_start`` and ``window_start``.
+
+``cfr_status`` and ``cfr_csr``
+------------------------------
+
+``cfr_csr`` holds the registers in ``clk_cfg`` and inverts a command toggle
+on each command write. ``cfr_status`` edge-detects the toggles in ``clk``,
+keeps the sticky bits and counters, and passes them back as levels. Both
+reset rules of the plan (Clocks, resets and modes) apply to the toggles.
