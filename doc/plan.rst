@@ -488,3 +488,115 @@ carries the 10% derate that sign-off applies, and macro timing and power in
 these documents are estimates. The project writes its own behavioural
 models of ``fakeregfile_128x64`` and ``fakeregfile_64x64``, whose shipped
 models have the wrong ports.
+
+Floorplan
+---------
+
+The outline is a rectangle with a width to height ratio of 1.5, sized so
+that the standard cells of the synthesized netlist and all macros fill 63%
+of the core. The macros take about 28,400 um2 (six grid macros of 20.3 by
+166.6 um, five 256x128 macros of 16.7 by 84.0 um and four register files
+of 8.4 by 33.6 or 28.0 um). The fixed flops alone (8,128 in the engine
+delays, 2,304 in the register file, 1,152 in the tone scales and about
+1,100 at macro outputs) take about 4,600 um2 as scan flops, so about
+14,500 um2 of cells give a core near 320 um by 213 um. The first synthesis
+fixes the figure (Floorplan derivation below is updated from it).
+
+Every macro has all its signal pins on one vertical edge on M4. Macros keep
+R0 or MY so that those pins stay horizontal. The floorplan is a row of
+columns from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - lane 0 memories
+     - ``u_grid_mem[0]`` (MY) and ``u_grid_mem[1]`` (R0) with their pin
+       edges facing one shared channel, then ``u_grid_mem[2]`` (MY) facing
+       the lane
+   * - lane 0 logic
+     - engine with its two delay macros, clipper, lane addressing and
+       SEC-DED
+   * - west accumulators
+     - ``u_acc_cur[0]`` above ``u_acc_cum[0]``, MY, pins facing the MAC
+       array
+   * - centre
+     - ``u_coef_mem`` and the coefficient loader at the north edge under
+       the coefficient pins, register bank beside them, then
+       ``cfr_coef_rf`` in one fenced region with the four MAC lanes around
+       it, the budget unit and the sequencer below
+   * - east accumulators
+     - ``u_acc_cur[1]`` above ``u_acc_cum[1]``, R0, pins facing the MAC
+       array
+   * - lane 1 logic and memories
+     - mirror image of lane 0, with ``u_grid_mem[3..5]`` at the east edge
+
+Each channel's width is derived from its pin count, its hold buffers (up to
+five for each macro input, since the macros need 50 ps of hold) and its
+output registers, and is at least 14 um so that its rows get taps. The grid
+input enters on the west edge beside lane 0, and its writes to lane 1's
+macros cross the core on a registered bus. The output merge sits at the
+east edge, and lane 0's samples reach it the same way. Signals cross macros
+on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+   * - ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``
+     - north, centre
+   * - ``grid_*``
+     - west
+   * - ``coef_*``, ``cfg_*``
+     - north
+   * - ``out_*``
+     - east
+   * - ``scan_*``
+     - south
+
+Signal routing uses M1 to M7. M8 and M9 carry only power.
+
+Clock, power and test
+---------------------
+
+The clock enters at the centre of the north edge and reaches a root buffer
+at the core centre. Each unit (each lane, the MAC array with the register
+file, the budget unit, the sequencer and the loader) has one clock gate next
+to the root, which is off whenever that unit is idle. Register enables below
+that become clock gates in synthesis. Together they put at least 90% of
+flops behind a gate. Insertion delay must stay within 380 ps (450 ps for
+``clk_cfg``) and skew within 60 ps. ``clk_cfg`` is balanced to ``clk``
+within 60 ps at the registers that exchange data. The SRAM clock pins hang
+on the register tree.
+
+The power grid uses the M1 and M2 rails, sparse straps on the intermediate
+layers to reach them and the macros' M4 pins, and a mesh on M8 and M9.
+Static drop is held to 3% per rail at the workload's power, with 3.0 mW per
+grid macro, 2.0 mW per 256x128 macro and 1.0 mW per two-port macro added.
+The feed points are a regular bump array on the M9 straps. Flops and the
+clock tree use LVT, SLVT is used only on paths that need it and stays below
+35% of cells, and RVT serves where slack allows.
+
+Scan uses 24 chains, balanced by flop count and stitched by placement after
+the first global placement. The ``clk_cfg`` flops form their own chain, and
+a lockup latch sits where a chain changes clock. The reset synchronizers are
+not scanned, no chain ends on a synchronizer stage, and clock gates take
+``scan_en`` on their test enable, which is buffered as a tree. SRAM chip
+enables are held off while ``scan_en`` is high. The flow repairs hold with
+``scan_en`` left free, because a gate whose test enable is held at 1 passes
+no edge in the timer and would hide its flops from shift-mode repair.
+
+Timing
+------
+
+The block is one flat level, so sign-off's own timing is its flat timing.
+Timing is closed at SS (0.63 V, 100 C) for setup and at FF for hold, with 5%
+OCV derates on cells and nets, 10% on the macros whose views are typical
+only, 20 ps of setup and 8 ps of hold uncertainty, and the port budgets of
+the interface (grid inputs 45%, coefficient inputs 50%, AXI4-Lite inputs 50%
+of the ``clk_cfg`` period, ``out_tready`` 45%, outputs 40% of their clock's
+period), counted from the mean clock arrival at the registers. Paths between
+``clk`` and ``clk_cfg`` carry 30 ps more uncertainty in both directions for
+the skew allowed between the two clock ports.
