@@ -59,7 +59,9 @@ the instance inside is named ``u_ram``. Read data appear on ``rdata`` after
 the rising edge that follows the read, and stay until the next read. A
 single-port macro reads and writes in one cycle only by writing; its read
 data are then undefined. The wrapper's ``wmask`` pins on the register files
-are tied high. The models in ``models/`` replace the kit's, whose
+are tied high. Each wrapper also has an input ``scan_en``, wired to the
+port of that name, which holds ``ce`` (or ``wen`` and ``ren``) low while it is
+high, so that scan shift never writes a macro. The models in ``models/`` replace the kit's, whose
 single-port write ORs the new word into the old one and whose register-file
 models have the wrong ports.
 
