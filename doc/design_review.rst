@@ -1,0 +1,219 @@
+Llanquihue-CFR design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same two
+documents. Each finding below is a failing case worked through the plan by
+reading and arithmetic. The plan carries the fix of every finding, and the
+last column names the test or run that shows it holds. Bench runs are named
+by their plusargs (Llanquihue-CFR testbench, Runs). Rows marked "open"
+have no passing test or run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - A forward transform reads its residual bit-reversed, so it cannot
+       start in the slot that writes it, and two staggered lanes cannot end
+       their MAC windows in one slot. The slot count is 19 per iteration,
+       not 17, which put a symbol at 25,900 to 26,400 cycles before any
+       stall.
+     - serious
+     - Explicit slot table with lane 1 one slot behind, budget step
+       pipelined behind the last distortion, no stagger in the final pass.
+       Slots of 16 + 512 cycles, the gap covering the engine and clipper
+       pipeline (plan, Schedule).
+     - ``model/schedule.py`` cycle count per symbol; ``+test=workload``
+       figure ``symbol_cycles`` against the goal of 26,000.
+   * - 2
+     - A one-cycle stall of lane 0 puts a read and a write on one
+       single-port accumulator macro in the same cycle and shifts its last
+       in-band sample onto lane 1's first, so the MAC lanes get two samples
+       in one cycle.
+     - serious
+     - One registered hold, decided a cycle ahead, freezes both lanes, the
+       MAC lanes and the accumulator read-modify-write together.
+     - ``+test=stalls +seed=1`` bit-exact with random holds; RTL
+       assertions that the two lanes never give an in-band distortion
+       sample in the same cycle and that no accumulator macro is read and
+       written in one cycle.
+   * - 3
+     - Nine rounded halvings turn a residual under 512 LSB into 0 or 1,
+       then 0 or 512 after the shift back, so a typical clip distortion of
+       50 to 300 LSB is lost or inflated.
+     - serious
+     - Saturating residual gain of ``G`` bits before the forward
+       transform and ``9 - G`` after it, ``G`` a register with a default
+       of 5.
+     - Model tests with single residual impulses of -300 and +5 LSB;
+       ``+test=residual`` with small and full-scale residuals.
+   * - 4
+     - The cumulative error was never cleared between symbols, so symbol 2
+       starts near every budget, and a symbol after a reset adds onto old
+       sums or power-on contents.
+     - serious
+     - The first antenna of each iteration writes the current error, the
+       first budget step of a symbol takes the cumulative error as zero,
+       and the first iteration reads no distortion grid.
+     - ``+test=workload`` (two symbols) and ``+test=reset_core`` (reset in
+       mid-iteration, then a full symbol), both bit-exact.
+   * - 5
+     - At power-on every unit clock gate closes from the second edge, so
+       flops behind it never see their synchronous reset, and
+       ``grid_tready`` comes out unknown.
+     - serious
+     - Gate enables include the aligned reset and the test enable takes
+       ``scan_en``, and the reset lasts at least three edges after the
+       gates open.
+     - The four-state reset simulation with every unit idle (no control
+       output unknown after reset).
+   * - 6
+     - A ``clk_cfg`` flop samples every second ``clk`` edge, so two SEC-DED
+       corrections in one cycle count as 0 or 1, a one-cycle flag is lost
+       half the time, and a one-cycle command acts twice.
+     - serious
+     - Counters, sticky status and the symbol cycle count live in ``clk``
+       and are read as levels. Commands are toggles edge-detected in
+       ``clk``.
+     - ``+test=secded`` (two errors in one cycle, on odd and even ``clk``
+       edges); ``+test=regs`` (every command and counter).
+   * - 7
+     - After a reset in mid-symbol the next grid beat is taken as antenna
+       0, and a coefficient set is taken from its middle with the users
+       rotated, while the bank reports the old slot state.
+     - serious
+     - Streams discard to the next ``tlast`` after a reset when software
+       says the source is mid-packet, framing errors discard with a status
+       bit, the loader owns the slot state, the core-reset bit stops new
+       symbols, and the cut output packet is documented.
+     - ``+test=reset_core`` and ``+test=reset_cfg``, each in mid-traffic
+       on every stream with an access in the first cycle after release.
+   * - 8
+     - With no acceptance rule, the next symbol's first beat overwrites the
+       working grid that the second iteration still needs, or waits long
+       enough to miss 26,000 cycles.
+     - minor
+     - The next symbol's first beat is accepted once the final pass has
+       read the last grid word of the current one.
+     - ``+test=backtoback`` bit-exact; ``+test=workload`` figure.
+   * - 9
+     - The budget unit needs 16 squarers and 8 multipliers, and the fixed
+       flops alone take 4,600 um2, so the cells need about 14,500 um2, and
+       hold buffers at 1,574 macro inputs are in no budget.
+     - minor
+     - Budget unit at 17,000 cells, about 92,000 in all, up to 8,000 hold
+       buffers after layout, core about 320 by 213 um.
+     - Cell count by unit at the first synthesis; utilization from the
+       floorplan check on the placed design.
+   * - 10
+     - The 256x128 macros have all pins on one vertical edge, so they
+       cannot face a MAC array below them, and a north row of five macros
+       leaves the lanes about 11 um.
+     - minor
+     - Accumulator pairs stacked on either side of the MAC array with pins
+       facing it, the coefficient memory at the north edge, channel widths
+       derived from pins and hold buffers.
+     - The floorplan script and the congestion map of the first placement
+       run (runs/).
+   * - 11
+     - With ``scan_en`` held at 1 the timer passes no edge through a
+       gate's test enable, so shift-mode hold repair never sees the gated
+       flops.
+     - minor
+     - The flow repairs hold with ``scan_en`` left free.
+     - open: sign-off in mode ``shift`` at FF and the scan shift
+       simulation, after routing.
+   * - 12
+     - The next symbol's first coefficients are loaded from the old slot
+       before the swap at that symbol's start.
+     - minor
+     - Slots swap only at a symbol start, and the first antennas' entries
+       load after the swap.
+     - ``+test=swap`` with a set arriving in the last few thousand cycles
+       of a symbol.
+   * - 13
+     - ``clk`` and ``clk_cfg`` share no tree, so a short ``clk_cfg`` tree
+       leaves about 100 ps of hold to pad on every crossing bit.
+     - minor
+     - ``clk_cfg`` balanced to ``clk`` within 60 ps at the registers that
+       exchange data.
+     - open: the insertion and skew script on the routed database.
+   * - 14
+     - A first-pass read of the distortion grid would decode random
+       contents and count false SEC-DED errors.
+     - minor
+     - The first iteration reads no distortion grid.
+     - open: gate-level runs from random starts with the counters checked
+       at zero, after routing.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 15
+     - A reset asserted 20 ps before a ``clk`` edge reaches the ready and
+       valid masks at once through the synchronizer, so a neighbour not in
+       reset samples a handshake that changes inside its setup window.
+     - serious
+     - Two more flops after each synchronizer, so assertion is aligned to
+       the clock; every synchronous reset, gate override and mask is driven
+       from the last one.
+     - ``+test=reset_core`` and ``+test=reset_cfg`` assert each reset
+       between clock edges and check that no output changes outside a
+       clock edge.
+   * - 16
+     - After ``rst_n`` alone the core's edge detector returns to 0 while
+       the bank's toggle stays at 1, so the core sees a new command (for
+       example a clear of the core-reset bit), and ``rst_cfg_n`` alone does
+       the reverse.
+     - serious
+     - While either domain is in reset, the edge detectors load the
+       present toggle values.
+     - ``+test=reset_core`` and ``+test=reset_cfg`` with every toggle at
+       1 before the reset.
+   * - 17
+     - After a reset that fell between packets, discarding up to the next
+       ``tlast`` throws away the first complete coefficient set and
+       symbol, and the plan did not say what a symbol does with no set.
+     - serious
+     - The clear command states per stream whether its source is
+       mid-packet, and only such a stream discards. A symbol waits for a
+       complete set.
+     - ``+test=reset_core`` with ``RESUME`` set and clear.
+   * - 18
+     - With a grid source at one beat every second cycle, lane 0 reaches
+       antenna 2 before it is loaded and reads the previous symbol's words,
+       whose SEC-DED codes are valid.
+     - serious
+     - A loaded flag per antenna; in the first iteration both lanes wait
+       at a slot boundary until every antenna read in that slot is
+       written.
+     - ``+test=stalls +seed=1`` with the grid source at one beat every
+       second cycle for a whole symbol, bit-exact.
+   * - 19
+     - The macro is timed with ``clk`` and ``clk_cfg`` aligned at its ports,
+       and the chip can deliver ``clk_cfg`` 40 ps late, which fails a hold
+       path closed at zero slack, while both levels sign off clean.
+     - serious
+     - The integration notes limit the skew between the two clock ports to
+       30 ps, and the constraints add 30 ps of uncertainty to every path
+       between the clocks in both directions.
+     - The constraints (``clk`` to ``clk_cfg`` uncertainty) and sign-off
+       timing in mode ``func``.
