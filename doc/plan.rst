@@ -398,14 +398,17 @@ accepted once the final pass has read the last grid word of the current
 symbol. The next symbol's first iteration starts once the final pass has
 drained.
 
-With no holds a symbol takes about 25,300 cycles from its first grid beat
+With no holds a symbol takes about 25,200 cycles from its first grid beat
 to its last output beat (47 slots of 528 cycles, the 144 cycles that load
-antenna 0, two budget tails and the output pipeline), against the limit of
+antenna 0, the read and lane depths after each iteration and the final
+pass, two budget tails and the output pipeline), against the limit of
 26,000. The reference model computes the figure exactly for its schedule
-(``model/schedule.py``).
+(``model/schedule.py``). With a read depth of 3, a lane depth of 48, a
+budget tail of 32 and an output depth of 8 cycles it gives 25,185 cycles.
 
 With one lane, lane 0 runs all sixteen antennas in the same pattern with an
-iteration of 35 slots, and a symbol takes about 48,000 cycles.
+iteration of 34 slots, and a symbol takes about 45,200 cycles (45,249 in
+the reference model's schedule with the same depths).
 
 Hold
 ~~~~
