@@ -211,7 +211,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Reads of unlisted addresses
 return 0, and writes to them are ignored. Write strobes apply per byte to
-read-write registers. Every write and read completes with OKAY.
+read-write registers and to ``COMMAND``. Every write and read completes with
+OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ read-write registers. Every write and read completes with OKAY.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - enables for ``STATUS`` bits 5 to 8
+     - 8:5 enables for ``STATUS`` bits 8:5, in the same positions
    * - 0x018
      - ``CLIP_LEVEL``
      - RW
@@ -264,7 +265,8 @@ read-write registers. Every write and read completes with OKAY.
      - ``RESIDUAL_GAIN``
      - RW
      - 5
-     - 3:0 ``G``; values over 9 are taken as 9
+     - 3:0 ``G``; values over 9 are taken as 9, and reads return the value
+       written
    * - 0x020 + 8u
      - ``USER_MOD[u]``
      - RW
@@ -299,8 +301,9 @@ read-write registers. Every write and read completes with OKAY.
      - ``SYMBOL_CYCLES``
      - RO
      - 0
-     - 15:0 cycles of the last completed symbol, first grid beat to last
-       output beat
+     - 15:0 cycles of the last completed symbol, from the cycle of its
+       first grid beat to that of its last output beat, both counted,
+       saturating
    * - 0x054
      - ``SYMBOL_COUNT``
      - RO
@@ -318,7 +321,7 @@ read-write registers. Every write and read completes with OKAY.
 ``clear_core_reset``. Bits 5 to 8 are cleared by ``clear_status``, which
 also clears the four counters. ``symbol_done`` is set when a symbol's last
 output beat moves. ``busy`` is high from a symbol's first grid beat to its
-last output beat. ``slot_valid[i]`` is high while slot ``i`` holds a
+last output beat, or to its discard after a framing error. ``slot_valid[i]`` is high while slot ``i`` holds a
 complete set, and ``active_slot`` names the slot in use. ``cfg_irq`` is the
 OR of ``STATUS`` bits 5 to 8 each ANDed with its enable.
 
@@ -386,3 +389,7 @@ symbol until ``enable`` is set again. The stream ports are not affected.
 
 While either domain is in reset, the core takes no command, and the reset
 of one domain issues no command to the other.
+
+Each reset input must be held low over at least two rising edges of its
+clock. The aligned reset then lasts at least three edges after the unit
+clock gates open (Llanquihue-CFR plan, Clocks, resets and modes).
