@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+"""Print a simulator file list for a bench of the top: the design's files from design.json, the kit's
+cell models that the RTL instantiates, then the bench files given on the command line.
+
+usage: files.py [--replace DIR] BENCH.sv ...
+--replace DIR puts DIR/NAME in place of every design file of the same NAME (a changed copy under test).
+"""
+import glob
+import json
+import os
+import sys
+
+arguments = sys.argv[1:]
+replace = None
+if arguments[:1] == ["--replace"]:
+    replace = arguments[1]
+    arguments = arguments[2:]
+
+design = json.load(open("design.json"))
+files = []
+for pattern in design["files"]:
+    matches = sorted(glob.glob(pattern))
+    if not matches:
+        sys.exit(f"design.json names {pattern}, which matches no file")
+    files += matches
+if replace:
+    files = [os.path.join(replace, os.path.basename(name)) if os.path.exists(os.path.join(replace, os.path.basename(name))) else name
+             for name in files]
+
+for folder in design.get("inc") or []:
+    print(f"+incdir+{folder}")
+print("\n".join(files))
+print("\n".join(arguments))
+print("-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
