@@ -236,3 +236,81 @@ and fills the register file on ``iter_start`` and ``window_start``.
 on each command write. ``cfr_status`` edge-detects the toggles in ``clk``,
 keeps the sticky bits and counters, and passes them back as levels. Both
 reset rules of the plan (Clocks, resets and modes) apply to the toggles.
+
+``cfr_status`` takes every event as a pulse of one ``clk`` cycle, counted
+once for each cycle in which it is high. A unit whose clock gate can close
+must therefore keep its activity high in each cycle in which one of these
+outputs is high, so that the pulse ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - from
+     - width
+     - function
+   * - ``symbol_begin``
+     - ``u_seq``
+     - 1
+     - the first grid beat of a symbol moves
+   * - ``symbol_abort``
+     - ``u_seq``
+     - 1
+     - the symbol that began last is discarded by a framing error (in the
+       cycle of its ``symbol_begin`` or later, before the next one)
+   * - ``symbol_end``
+     - ``u_seq``
+     - 1
+     - the last output beat of a symbol moves
+   * - ``grid_framing``, ``grid_discard``
+     - ``u_seq``
+     - 1
+     - a grid framing error; a grid beat discarded
+   * - ``sec``, ``ded``
+     - ``u_seq``
+     - 2
+     - a corrected and a double-bit error, one bit for each of two
+       decoders
+   * - ``coef_framing``, ``coef_discard``
+     - ``u_coef``
+     - 1
+     - a coefficient framing error; a coefficient beat discarded
+   * - ``slot_valid``, ``active_slot``
+     - ``u_coef``
+     - 2, 1
+     - levels, passed to ``STATUS``
+
+It drives these back to the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - function
+   * - ``core_reset``
+     - 1
+     - level, set by the ``clk`` reset and cleared the cycle after
+       ``clear_core_reset``
+   * - ``clear_core_reset``
+     - 1
+     - pulse
+   * - ``resume``
+     - 2
+     - ``RESUME`` as sampled with the last ``clear_core_reset``: bit 0
+       grid, bit 1 coefficients
+   * - ``inject``
+     - 1
+     - pulse; ``cfr_csr`` gives the ``INJECT`` fields as a level
+       (``inject_field``, 28 bits)
+
+The register bank gives ``enable``, ``clip_level``, ``gain`` (already
+limited to 9), ``user_mod`` (8 bits, user ``u`` in bits ``2u + 1 : 2u``)
+and ``user_pref`` (128 bits, user ``u`` in bits ``32u + 31 : 32u``) as
+levels in ``clk_cfg``. ``busy`` of ``STATUS`` is kept by ``cfr_status``
+from the three symbol events.
+
+Each unit clock gate opens on ``active`` of its unit, or on the aligned
+reset. ``u_seq`` drives ``busy`` (a symbol in flight) and ``active``, and
+``u_coef`` drives ``active``. The lanes, the MAC array and the budget unit
+open on ``busy`` of ``u_seq`` until they give an activity of their own.
