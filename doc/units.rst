@@ -79,6 +79,10 @@ models have the wrong ports.
      - in
      - 1
      - hold inverse
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift, passed to the wrappers of both delay memories
    * - ``in_valid``
      - in
      - 1
@@ -137,6 +141,17 @@ needed. Gaps of any length may fall between or inside frames. The lane has
 a fixed pipeline depth: a sample that enters in a cycle with ``en`` high
 leaves ``P`` such cycles after the engine's inherent delay, and the sum of
 the engine's and the clipper's pipeline depths is at most 48 cycles.
+
+The engine is 19 cycles deep and the clipper 21. Element ``j`` of a frame
+leaves on ``out_*`` 19 cycles with ``en`` high after element ``j + 511`` of
+the input stream entered, and its residual leaves on ``res_*`` 40 such
+cycles after it (lane unit testbench, with and without gaps and holds).
+``out_valid`` and ``res_valid`` are high only in cycles with ``en`` high,
+and the other outputs hold their values while ``en`` is low. The 511 outputs that
+follow a reset come from the empty delays and are never marked valid, so the
+first valid output is element 0 of the first frame. The lane registers
+``clip_level`` and ``gain`` before use, so a change takes effect two cycles
+later.
 
 ``cfr_grid_seq``
 ----------------
