@@ -147,11 +147,11 @@ leaves on ``out_*`` 19 cycles with ``en`` high after element ``j + 511`` of
 the input stream entered, and its residual leaves on ``res_*`` 40 such
 cycles after it (lane unit testbench, with and without gaps and holds).
 ``out_valid`` and ``res_valid`` are high only in cycles with ``en`` high,
-and the other outputs hold their values while ``en`` is low. The 511 outputs that
-follow a reset come from the empty delays and are never marked valid, so the
-first valid output is element 0 of the first frame. The lane registers
-``clip_level`` and ``gain`` before use, so a change takes effect two cycles
-later.
+and the other outputs hold their values while ``en`` is low. The 511
+outputs that follow a reset come from the empty delays and are never marked
+valid, so the first valid output is element 0 of the first frame. The lane
+registers ``clip_level`` and ``gain`` before use, so a change takes effect
+two cycles later.
 
 ``cfr_grid_seq``
 ----------------
