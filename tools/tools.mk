@@ -1,0 +1,18 @@
+# synthesis: gatesyn, with its own Tcl script
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# layout: laypnr, running OpenROAD Tcl
+LAYOUT = laypnr -exit
+LAYOUT_VERSION = laypnr -version
+
+# equivalence: eqcheck, through its job script
+PROVE = tools/eqcheck.sh
+PROVE_VERSION = eqcheck --version
+
+# pictures: OpenROAD's own viewer, off screen
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# thread counts, pinned so that runs repeat
+THREADS = 4
+export CFR_THREADS = $(THREADS)
