@@ -32,9 +32,10 @@ module cfr_clip (
         end
     end
 
+    // every second sample is held inverted, as in the engine's delays
     always @(posedge clk) begin
         if (en) begin
-            samples <= {samples[17*32-1:0], in_data};
+            samples <= {~samples[17*32-1:0], in_data};
         end
     end
 
@@ -221,7 +222,7 @@ module cfr_clip (
 
     // 19: r = y - x = round15(x * (scale - 2^15)) with scale = q[15:1] + q[0],
     // in carry-save form; scale - 2^15 is {1, q[15:1]} plus the q0 row.
-    wire [31:0]        sample = samples[17*32 +: 32];
+    wire [31:0]        sample = ~samples[17*32 +: 32];
     wire [23:0]        factor_digits;
     wire [9*WIDTH-1:0] product_i;
     wire [9*WIDTH-1:0] product_q;

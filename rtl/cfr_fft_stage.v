@@ -25,12 +25,12 @@ module cfr_fft_stage #(
 
     wire lower = position[STAGE];
 
-    // sat16 of half an 18-bit sum
+    // round1 of u - v reaches 32768 at most, so sat16 only clamps from above
     function [15:0] halve;
         input [17:0] value;
         begin
-            if (value[17] != value[16]) begin
-                halve = value[17] ? 16'h8000 : 16'h7fff;
+            if (!value[17] && value[16]) begin
+                halve = 16'h7fff;
             end else begin
                 halve = value[16:1];
             end
@@ -46,7 +46,8 @@ module cfr_fft_stage #(
     wire signed [17:0] sum_q = upper_q + lower_q + 18'sd1;
     wire signed [17:0] difference_i = upper_i - lower_i + 18'sd1;
     wire signed [17:0] difference_q = upper_q - lower_q + 18'sd1;
-    wire [31:0] sum = {halve(sum_q), halve(sum_i)};
+    // round1 of u + v always lies within 16 bits
+    wire [31:0] sum = {sum_q[16:1], sum_i[16:1]};
     wire [31:0] difference = {halve(difference_q), halve(difference_i)};
 
     // flags of the block whose differences wait in the delay
