@@ -1,0 +1,77 @@
+include flow/config.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan macros pins pdn scan place picture equivalence check early signoff-quick ci FORCE
+
+RTL := $(shell python3 scripts/design_files.py --deps)
+
+all: place
+
+# a stage reruns when the content of its inputs changes: the .sha file only moves when the sums do
+define hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth.sha: $(RTL) tools/synth.tcl $(FLOW_SDC) FORCE
+	$(hash)
+$(BUILD)/synth/cfr.v: $(BUILD)/synth.sha
+	@mkdir -p $(BUILD)/synth
+	python3 scripts/design_files.py > $(BUILD)/synth/files.f
+	$(SYNTHESIZE) $(BUILD)/synth $(BUILD)/synth/files.f $(FLOW_SDC) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	python3 scripts/units.py $(BUILD)/synth/cfr.v > $(BUILD)/synth/units.txt
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+synth: $(BUILD)/synth/cfr.v
+
+# layout stages, each from the one before
+define stage
+$(BUILD)/$(1).sha: $(2) flow/settings.tcl flow/$(3).tcl $(FLOW_SDC) FORCE
+	$$(hash)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sha
+	$(LAYOUT) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
+endef
+$(eval $(call stage,1_floorplan,$(BUILD)/synth/cfr.v,floorplan))
+$(eval $(call stage,2_macros,$(BUILD)/1_floorplan.odb,macros))
+$(eval $(call stage,3_pins,$(BUILD)/2_macros.odb,pins))
+$(eval $(call stage,4_pdn,$(BUILD)/3_pins.odb,pdn))
+$(eval $(call stage,5_scan_swap,$(BUILD)/4_pdn.odb,scan_swap))
+$(eval $(call stage,6_global_place,$(BUILD)/5_scan_swap.odb,global_place))
+$(eval $(call stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch))
+$(eval $(call stage,8_place,$(BUILD)/7_scan_stitch.odb,place))
+
+floorplan: $(BUILD)/2_macros.odb
+pins: $(BUILD)/3_pins.odb
+pdn: $(BUILD)/4_pdn.odb
+scan: $(BUILD)/7_scan_stitch.odb
+place: $(BUILD)/8_place.odb
+
+# picture of the placed layout
+$(BUILD)/reports/place.png: $(BUILD)/8_place.odb flow/picture.tcl
+	$(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+picture: $(BUILD)/reports/place.png
+
+# the placed netlist against the RTL
+$(BUILD)/equivalence.ok: $(BUILD)/8_place.odb $(RTL) tools/eqcheck.sh
+	$(PROVE) $(BUILD) && touch $@
+equivalence: $(BUILD)/equivalence.ok
+
+# floorplan and scan targets
+check: $(BUILD)/8_place.odb
+	python3 scripts/check_floorplan.py $(BUILD)
+
+# sign-off's constraint and tap checks on the placed layout
+early: $(BUILD)/8_place.odb
+	signoff run signoff/cfr.toml --early $(BUILD)/8_place.def
+
+ci:
+	signoff run signoff/cfr.toml --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place picture
+	signoff run signoff/cfr.toml --early $(BUILD)/8_place.def
+	$(MAKE) equivalence check
+
+FORCE:

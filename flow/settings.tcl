@@ -1,0 +1,84 @@
+# paths
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(CFR_BUILD)] ? $::env(CFR_BUILD) : "build/flow"}]
+set threads [expr {[info exists ::env(CFR_THREADS)] ? $::env(CFR_THREADS) : 4}]
+set netlist $build/synth/cfr.v
+set flow_sdc constraints/cfr_func.sdc
+set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+
+# floorplan
+set utilization 0.63
+set aspect 1.5
+set core_margin 2.16
+set channel_min 14.0
+# fakerams need 50 ps of hold on every input, up to five buffers each
+set hold_buffers_per_input 5
+set channel_density 0.5
+set halo_back 1.08
+set halo_pin 2.16
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# power grid
+set rail_width 0.018
+set row_height 0.27
+
+# placement
+set place_density 0.60
+set rf_fence_density 0.55
+set scan_chains 24
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+set_thread_count $threads
+
+proc read_views {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+  foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
+  read_timing_views
+}
+
+proc read_timing_views {} {
+  global platform macro_masters
+  set lib $platform/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} { read_liberty [glob $lib/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] }
+    read_liberty $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach macro $macro_masters { read_liberty $lib/$macro.lib }
+}
+
+proc read_constraints {} {
+  global flow_sdc platform
+  set ::cfr_scan_free 1
+  read_sdc $flow_sdc
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+}
+
+proc open_stage {name} {
+  global build
+  read_timing_views
+  read_db $build/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+proc dbu {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
