@@ -42,6 +42,9 @@ run() {
     fi
 }
 
+# register-file wrappers and their models
+run simulate_regfile pass $SIMULATE -f tests/unit/lane/cfr_regfile_tb.f --top cfr_regfile_tb
+
 # four-state runs: no gaps, the default gaps and holds, and heavy ones
 run simulate_main_1 pass $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/main +seed=1 +gaps=0 +holds=0
 run simulate_main_2 pass $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/main +seed=2
@@ -59,6 +62,11 @@ verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-
     || { echo "Verilator build failed (log in $out/verilator.log)"; exit 1; }
 run verilator_main_1 pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=6 +gaps=0 +holds=0
 run verilator_main_2 pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=7 +gaps=40 +holds=15
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module cfr_regfile_tb -Mdir $out/verilator_regfile \
+    -o cfr_regfile_tb -f tests/unit/lane/cfr_regfile_tb.f > $out/verilator_regfile.log 2>&1 \
+    || { echo "Verilator build failed (log in $out/verilator_regfile.log)"; exit 1; }
+run verilator_regfile pass $out/verilator_regfile/cfr_regfile_tb
 
 echo "$passed passed, $failed failed"
 [ -n "$misses" ] && echo "misses:$misses"
