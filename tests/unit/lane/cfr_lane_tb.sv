@@ -63,6 +63,7 @@ module cfr_lane_tb;
     integer    gap_percent;
     integer    hold_percent;
     integer    corrupt;
+    integer    restart;
     reg [31:0] random_state;
 
     // bookkeeping
@@ -274,6 +275,9 @@ module cfr_lane_tb;
         if (!$value$plusargs("corrupt=%d", corrupt)) begin
             corrupt = 0;
         end
+        if (!$value$plusargs("restart=%d", restart)) begin
+            restart = 0;
+        end
         random_state = 32'h9e3779b9 ^ seed;
 
         $readmemh({vectors, "/frames.hex"}, frames);
@@ -305,7 +309,25 @@ module cfr_lane_tb;
         @(negedge clk);
         rst = 1'b0;
 
+        // With +restart=N the lane is reset after N samples have entered,
+        // in mid-frame, and the vectors start again from the first frame.
         for (frame = 0; frame < frame_count; frame = frame + 1) begin
+            if (restart > 0 && taken >= restart) begin
+                @(negedge clk);
+                rst = 1'b1;
+                en = 1'b0;
+                in_valid = 1'b0;
+                repeat (3) @(negedge clk);
+                $display("reset after %0d samples, %0d outputs and %0d residuals", taken, outputs, residuals);
+                restart = 0;
+                taken = 0;
+                outputs = 0;
+                residuals = 0;
+                holds = 0;
+                gaps = 0;
+                frame = 0;
+                rst = 1'b0;
+            end
             header = frames[frame * (FRAME + 1)];
 
             // C and G change only once the lane has drained
@@ -319,11 +341,14 @@ module cfr_lane_tb;
             end
 
             element = 0;
-            while (element < FRAME) begin
+            while (element < FRAME && !(restart > 0 && taken >= restart)) begin
                 cycle(1'b1, frames[frame * (FRAME + 1) + 1 + element], header[20], header[21], accepted);
                 if (accepted) begin
                     element = element + 1;
                 end
+            end
+            if (restart > 0 && taken >= restart) begin
+                frame = frame - 1;
             end
         end
         idle(DRAIN_TICKS);

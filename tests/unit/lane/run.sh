@@ -50,6 +50,9 @@ run simulate_main_1 pass $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/
 run simulate_main_2 pass $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/main +seed=2
 run simulate_main_3 pass $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/main +seed=3 +gaps=60 +holds=25
 
+# a reset in mid-frame, then the vectors again from the start
+run simulate_restart pass $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/main +seed=8 +restart=3000
+
 # one wrong expected residual must fail the bench
 run simulate_corrupt fail $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/main +seed=4 +corrupt=1000
 
@@ -62,6 +65,7 @@ verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-
     || { echo "Verilator build failed (log in $out/verilator.log)"; exit 1; }
 run verilator_main_1 pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=6 +gaps=0 +holds=0
 run verilator_main_2 pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=7 +gaps=40 +holds=15
+run verilator_restart pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=9 +restart=700
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module cfr_regfile_tb -Mdir $out/verilator_regfile \
     -o cfr_regfile_tb -f tests/unit/lane/cfr_regfile_tb.f > $out/verilator_regfile.log 2>&1 \
