@@ -125,8 +125,8 @@ module cfr_clip (
                 assign value_in = 16'd0;
                 assign pairs_in = power;
             end else begin : later
-                assign remainder_in = root[cycle - 1].remainder;
-                assign value_in = root[cycle - 1].value;
+                assign remainder_in = {{(18 - BITS){1'b0}}, root[cycle - 1].remainder};
+                assign value_in = {{(18 - BITS){1'b0}}, root[cycle - 1].value};
                 assign pairs_in = {root[cycle - 1].rest.pairs, {(4 * (cycle - 1)){1'b0}}};
             end
 
@@ -200,7 +200,7 @@ module cfr_clip (
             end else begin : later
                 assign remainder_in = divide[cycle - 1].remainder;
                 assign divisor_in = divide[cycle - 1].divisor;
-                assign quotient_in = divide[cycle - 1].quotient;
+                assign quotient_in = {{(18 - BITS){1'b0}}, divide[cycle - 1].quotient};
             end
 
             wire [16:0] upper = divide_step(remainder_in, divisor_in);

@@ -21,7 +21,8 @@ module cfr_fft_stage #(
     // The earlier stages hold 2^STAGE - 1 samples in their delays, so this
     // stage's first sample after reset is element -(2^STAGE - 1) of a frame.
     localparam integer SPAN = 1 << STAGE;
-    localparam [8:0] START = 512 - SPAN + 1;
+    localparam [31:0] START_COUNT = 512 - SPAN + 1;
+    localparam [8:0] START = START_COUNT[8:0];
 
     wire lower = position[STAGE];
 
@@ -38,14 +39,15 @@ module cfr_fft_stage #(
     endfunction
 
     // butterfly, the lower element arriving, the upper one leaving the delay
-    wire signed [15:0] upper_i = delay_pop[15:0];
-    wire signed [15:0] upper_q = delay_pop[31:16];
-    wire signed [15:0] lower_i = in_data[15:0];
-    wire signed [15:0] lower_q = in_data[31:16];
-    wire signed [17:0] sum_i = upper_i + lower_i + 18'sd1;
-    wire signed [17:0] sum_q = upper_q + lower_q + 18'sd1;
-    wire signed [17:0] difference_i = upper_i - lower_i + 18'sd1;
-    wire signed [17:0] difference_q = upper_q - lower_q + 18'sd1;
+    wire [17:0] upper_i = {{2{delay_pop[15]}}, delay_pop[15:0]};
+    wire [17:0] upper_q = {{2{delay_pop[31]}}, delay_pop[31:16]};
+    wire [17:0] lower_i = {{2{in_data[15]}}, in_data[15:0]};
+    wire [17:0] lower_q = {{2{in_data[31]}}, in_data[31:16]};
+    wire [17:0] sum_i = upper_i + lower_i + 18'd1;
+    wire [17:0] sum_q = upper_q + lower_q + 18'd1;
+    wire [17:0] difference_i = upper_i - lower_i + 18'd1;
+    wire [17:0] difference_q = upper_q - lower_q + 18'd1;
+
     // round1 of u + v always lies within 16 bits
     wire [31:0] sum = {sum_q[16:1], sum_i[16:1]};
     wire [31:0] difference = {halve(difference_q), halve(difference_i)};

@@ -26,7 +26,8 @@ module cfr_fft_twiddle #(
 
     // The lookup runs three samples ahead of the multiplier, so the counter
     // starts three past the first sample that reaches this stage after reset.
-    localparam [8:0] AHEAD_START = 512 - SPAN + 4;
+    localparam [31:0] AHEAD_COUNT = 512 - SPAN + 4;
+    localparam [8:0] AHEAD_START = AHEAD_COUNT[8:0];
 
     reg [8:0]  ahead;
     reg [8:0]  angle;
@@ -50,13 +51,13 @@ module cfr_fft_twiddle #(
             always @* begin
                 case (ahead[STAGE+1:STAGE])
                     2'd0: e = {(STAGE + 2){1'b0}};
-                    2'd1: e = {k, 1'b0};
+                    2'd1: e = {1'b0, k, 1'b0};
                     2'd2: e = {2'b00, k};
-                    default: e = {k, 1'b0} + k;
+                    default: e = {1'b0, k, 1'b0} + {2'b00, k};
                 endcase
             end
 
-            assign ahead_angle = e << (7 - STAGE);
+            assign ahead_angle = {{(7 - STAGE){1'b0}}, e} << (7 - STAGE);
         end
     endgenerate
 

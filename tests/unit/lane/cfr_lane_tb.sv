@@ -246,7 +246,7 @@ module cfr_lane_tb;
         reg accepted;
         longint stop_tick;
         begin
-            stop_tick = tick + ticks;
+            stop_tick = tick + longint'(ticks);
             while (tick < stop_tick) begin
                 cycle(1'b0, 32'd0, 1'b0, 1'b0, accepted);
             end

@@ -60,14 +60,14 @@ run simulate_corrupt fail $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors
 run simulate_extremes pass $SIMULATE -f $list --top cfr_lane_tb +vectors=$vectors/extremes +seed=5
 
 # two-state runs
-verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+verilator --binary --timing -j 3 --timescale 1ns/1ps \
     --top-module cfr_lane_tb -Mdir $out/verilator -o cfr_lane_tb -f $list > $out/verilator.log 2>&1 \
     || { echo "Verilator build failed (log in $out/verilator.log)"; exit 1; }
 run verilator_main_1 pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=6 +gaps=0 +holds=0
 run verilator_main_2 pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=7 +gaps=40 +holds=15
 run verilator_restart pass $out/verilator/cfr_lane_tb +vectors=$vectors/main +seed=9 +restart=700
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module cfr_regfile_tb -Mdir $out/verilator_regfile \
+verilator --binary --timing --timescale 1ns/1ps --top-module cfr_regfile_tb -Mdir $out/verilator_regfile \
     -o cfr_regfile_tb -f tests/unit/lane/cfr_regfile_tb.f > $out/verilator_regfile.log 2>&1 \
     || { echo "Verilator build failed (log in $out/verilator_regfile.log)"; exit 1; }
 run verilator_regfile pass $out/verilator_regfile/cfr_regfile_tb
