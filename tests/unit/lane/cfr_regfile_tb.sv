@@ -47,10 +47,10 @@ module cfr_regfile_tb;
         begin
             @(negedge clk);
             wen = write;
-            waddr = write_address;
+            waddr = write_address[6:0];
             wdata = data;
             ren = read;
-            raddr = read_address;
+            raddr = read_address[6:0];
             @(posedge clk);
             #0.1;
             wen = 1'b0;
