@@ -113,9 +113,11 @@ def fft512(samples, inverse, stats=None):
         im = im.reshape(shape)
         u_re, v_re = re[..., 0, :], re[..., 1, :]
         u_im, v_im = im[..., 0, :], im[..., 1, :]
-        # round1 of a sum of two 16-bit values always fits, so no clamp here
+        # the difference can round up to 32768 (32767 minus -32768)
         re = np.stack([(u_re + v_re + 1) >> 1, (u_re - v_re + 1) >> 1], axis=-2)
         im = np.stack([(u_im + v_im + 1) >> 1, (u_im - v_im + 1) >> 1], axis=-2)
+        re = sat16(re, stats, "butterfly")
+        im = sat16(im, stats, "butterfly")
         re = re.reshape(re.shape[:-3] + (FFT_SIZE,))
         im = im.reshape(im.shape[:-3] + (FFT_SIZE,))
 
