@@ -218,13 +218,81 @@ For each distortion sample it reads the four coefficients of the antenna's
 group from the register file, forms the four users' products and
 accumulates them into ``u_acc_cur``. For an antenna with ``dist_last`` it
 passes the four users' completed current errors, the tone and
-``dist_iter`` to the budget unit (``cur_valid``, ``cur_tone``, ``cur_iter``,
-``cur_error`` of 128 bits, user ``u`` in bits ``32u + 31 : 32u``).
+``dist_iter`` to the budget unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``en``
+     - in
+     - 1
+     - hold inverse
+   * - ``scan_en``
+     - in
+     - 1
+     - holds the accumulator macros' chip enables low
+   * - ``dist_*``
+     - in
+     - 
+     - the distortion stream of ``cfr_grid_seq``
+   * - ``rf_we``
+     - in
+     - 2
+     - register file write enables, port 0 and port 1
+   * - ``rf_waddr0``, ``rf_waddr1``
+     - in
+     - 7
+     - entry written by each port; port 0 takes even entries only and
+       port 1 odd entries only
+   * - ``rf_wdata0``, ``rf_wdata1``
+     - in
+     - 24
+     - coefficient written by each port
+   * - ``pre_valid``
+     - out
+     - 1
+     - a ``cur_valid`` follows exactly three cycles with ``en`` high later
+   * - ``pre_tone``, ``pre_iter``
+     - out
+     - 9, 1
+     - its tone and iteration
+   * - ``cur_valid``
+     - out
+     - 1
+     - the completed current errors of one tone
+   * - ``cur_tone``, ``cur_iter``
+     - out
+     - 9, 1
+     - its tone and ``dist_iter``
+   * - ``cur_error``
+     - out
+     - 128
+     - the four users' current errors, user ``u`` in bits
+       ``32u + 31 : 32u``, I low
+
+A sample is taken in a cycle in which both ``dist_valid`` and ``en`` are
+high, so the sequencer holds a sample on the stream while ``en`` is low.
+The same rule holds for ``cur_*`` into the budget unit: ``cur_valid`` and
+``pre_valid`` are register outputs that stay high while ``en`` is low.
+Counted in cycles with ``en`` high, a sample taken in cycle 0 loads the
+register file's address registers, reads its coefficients in cycle 1,
+reads its word of ``u_acc_cur`` in cycle 2, writes it back in cycle 5 and
+appears on ``cur_*`` in cycle 5. The write-back latency is therefore three
+active cycles, and the macro chip enables are gated with ``en``.
 
 Register file entry ``e = 48 * lane + 24 * bank + 4 * group + user``, with
-``bank = (antenna / LANES) mod 2``. Write ports take two entries a cycle
-from the loader (``rf_we[1:0]``, ``rf_waddr0``, ``rf_waddr1``,
-``rf_wdata0``, ``rf_wdata1``).
+``bank = (antenna / LANES) mod 2``. Each of the four read ports serves one
+user and has its own address register, which loads on every sample taken.
+The loader writes two entries a cycle, one even and one odd. A bank is
+written only by the fill that its window announced, so ``window_start`` of
+antenna ``a`` must come after the last sample of antenna ``a - LANES`` was
+taken and ``en`` has been high once since. An assertion checks that no
+write lands on the bank of a sample that waits for its coefficient read,
+and one that no accumulator macro is read and written in one cycle.
 
 ``cfr_budget``
 --------------
@@ -233,8 +301,62 @@ It takes ``cur_*`` from the MAC array, reads the cumulative error from
 ``u_acc_cum`` (zero when ``cur_iter`` is 0), computes the tone scale and the
 new cumulative error, writes both, and raises ``budget_done`` after the
 last tone of the iteration (bin 511, tone 143, arrives last).
-The per-user budgets are computed once a symbol from the sampled
-``USER_MOD`` and ``USER_PREF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``en``
+     - in
+     - 1
+     - hold inverse
+   * - ``scan_en``
+     - in
+     - 1
+     - holds the cumulative macros' chip enables low
+   * - ``symbol_start``
+     - in
+     - 1
+     - samples ``user_mod`` and ``user_pref`` and starts the budgets
+   * - ``user_mod``
+     - in
+     - 8
+     - ``USER_MOD[u]`` in bits ``2u + 1 : 2u``
+   * - ``user_pref``
+     - in
+     - 128
+     - ``USER_PREF[u]`` in bits ``32u + 31 : 32u``
+   * - ``pre_*``, ``cur_*``
+     - in
+     - 
+     - from the MAC array
+   * - ``scale_addr``
+     - in
+     - ``9 * LANES``
+     - tone read by lane ``l`` in bits ``9l + 8 : 9l``, from a register
+   * - ``scale_data``
+     - out
+     - ``4 * LANES``
+     - its tone scale in bits ``4l + 3 : 4l``, combinational
+   * - ``budget_done``
+     - out
+     - 1
+     - pulse of one cycle, in the cycle after tone 143's scale is written
+
+The budgets ``B`` are computed one bit of ``K`` a cycle and are ready 45
+cycles after ``symbol_start`` rises. An assertion checks that no tone arrives
+before then. Counted in cycles with ``en`` high from the cycle that takes
+``cur_valid`` (cycle 0), the unit reads the word of ``u_acc_cum`` in cycle
+-2 on the announcement of ``pre_valid``, writes the tone scale at the end
+of cycle 3 and the cumulative error in cycle 5. The write-back latency is
+therefore seven active cycles. Only the first iteration skips the read.
+
+The read ports are a multiplexer of 288 entries behind the sequencer's
+address register, which takes up to about 330 ps of the period at SS. The
+sequencer registers ``scale_data`` before it uses it.
 
 ``cfr_coef_load``
 -----------------
@@ -243,6 +365,83 @@ It takes the coefficient stream, writes sets into the free slot of
 ``u_coef_mem`` (word ``96 * slot + 6 * antenna + group``, user ``u`` in
 bits ``24u + 23 : 24u``), keeps the slot state, swaps at ``symbol_start``,
 and fills the register file on ``iter_start`` and ``window_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``coef_*``
+     - 
+     - 
+     - the coefficient stream of the interface
+   * - ``core_reset``
+     - in
+     - 1
+     - the sticky core-reset bit of ``cfr_status``; ``coef_tready`` stays
+       low while it is set
+   * - ``clear_core_reset``, ``resume``
+     - in
+     - 1
+     - the clear command and ``RESUME`` bit 1 as sampled by it; with
+       ``resume`` set the stream discards up to its next ``coef_tlast``
+   * - ``symbol_start``, ``coef_ready``
+     - in, out
+     - 1
+     - swap and its condition, as in ``cfr_grid_seq``
+   * - ``iter_start``, ``window_start``, ``window_lane``,
+       ``window_antenna``
+     - in
+     - 1, 1, 1, 4
+     - register file fills, as in ``cfr_grid_seq``
+   * - ``coef_busy``
+     - out
+     - 1
+     - high from the cycle after a fill request until its last entry is
+       written
+   * - ``rf_*``
+     - out
+     - 
+     - the register file write ports of ``cfr_mac_array``
+   * - ``framing``, ``discard``
+     - out
+     - 1
+     - pulses to ``cfr_status``: a framing error, and one beat discarded
+   * - ``slot_valid``, ``active_slot``
+     - out
+     - 2, 1
+     - the slot state for ``STATUS``
+   * - ``active``
+     - out
+     - 1
+     - enable of the unit's clock gate, high in every cycle in which the
+       loader changes state or one of its inputs asks it to
+
+Sets are written to the slot that is not active. A slot counts as
+complete from the cycle after its 384th beat, and ``coef_ready`` is high
+while either slot is complete. ``symbol_start`` makes the other slot
+active if it is complete and frees the old one. ``coef_tready`` is low
+while the other slot is complete, during a core reset, and for a fourth
+beat that would find the word buffer full. A core reset empties both
+slots and makes slot 0 active.
+
+A framing error drops the set and discards every later beat up to and
+including the next ``coef_tlast``, also when the failing beat carried
+``coef_tlast`` itself. Each beat dropped in this way, or after a clear
+with ``resume`` set, gives one ``discard`` pulse. The beats of the
+dropped set give none.
+
+``iter_start`` fills bank 0 of lane 0 with antenna 0 and bank 0 of lane 1
+with antenna 1 (with one lane, antenna 0 alone) from the active slot, after
+a swap in the same cycle. ``window_start`` of antenna ``a`` on lane ``l``
+fills the lane's other bank with antenna ``a + LANES`` if it exists. A
+fill reads one memory word every second cycle and writes its four entries
+in the next two cycles, so ``coef_busy`` stays high for 17 cycles after
+the request of one antenna and 29 after that of two.
+Reads of ``u_coef_mem`` win over the stream's writes, which wait in a
+one-word buffer.
 
 ``cfr_status`` and ``cfr_csr``
 ------------------------------

@@ -193,7 +193,7 @@ module cfr_budget #(
 
   // users
   reg  [3:0]  scale;
-  wire [35:0] pass;
+  wire [31:0] pass;
 
   genvar u;
   generate
@@ -206,14 +206,14 @@ module cfr_budget #(
         .cumulative     (cumulative[32*u +: 32]),
         .current        (cur_error[32*u +: 32]),
         .scale          (scale),
-        .pass           (pass[9*u +: 9]),
+        .pass           (pass[8*u +: 8]),
         .cumulative_new (cum_new[32*u +: 32])
       );
     end
   endgenerate
 
-  // largest scale that every user passes
-  wire [8:0] pass_all = pass[8:0] & pass[17:9] & pass[26:18] & pass[35:27];
+  // largest scale that every user passes; whether 0 passes makes no difference
+  wire [8:1] pass_all = pass[7:0] & pass[15:8] & pass[23:16] & pass[31:24];
   wire [3:0] scale_next = pass_all[8] ? 4'd8 :
                           pass_all[7] ? 4'd7 :
                           pass_all[6] ? 4'd6 :

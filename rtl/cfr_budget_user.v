@@ -6,7 +6,7 @@ module cfr_budget_user (
   input      [31:0] cumulative,
   input      [31:0] current,
   input      [3:0]  scale,
-  output     [8:0]  pass,
+  output     [8:1]  pass,
   output reg [31:0] cumulative_new
 );
 
@@ -185,7 +185,6 @@ module cfr_budget_user (
   wire [20:0] low6 = {1'b0, sum6[19:0]} + {1'b0, carry6[19:0]};
   wire [20:0] low7 = {1'b0, sum7[19:0]} + {1'b0, carry7[19:0]};
 
-  reg        pass0;
   reg        pass1;
   reg        pass2;
   reg        pass4;
@@ -202,7 +201,6 @@ module cfr_budget_user (
 
   always @(posedge clk) begin
     if (en & stage_valid[2]) begin
-      pass0       <= excess[31];
       pass1       <= total1[38];
       pass2       <= total2[36];
       pass4       <= total4[35];
@@ -224,7 +222,7 @@ module cfr_budget_user (
   wire [17:0] high6 = high_sum6 + high_carry6 + {17'd0, low_carry[2]};
   wire [19:0] high7 = high_sum7 + high_carry7 + {19'd0, low_carry[3]};
 
-  assign pass = {pass8, high7[19], high6[17], high5[19], pass4, high3[18], pass2, pass1, pass0};
+  assign pass = {pass8, high7[19], high6[17], high5[19], pass4, high3[18], pass2, pass1};
 
   // operands wait for the scale
   reg [31:0] cumulative_q [1:4];

@@ -39,7 +39,6 @@ module cfr_coef_load #(
   // slot state
   wire write_slot = ~active_slot;
   wire swap = symbol_start & slot_valid[write_slot];
-  reg  set_done;
 
   assign coef_ready = slot_valid[0] | slot_valid[1];
 
@@ -68,8 +67,7 @@ module cfr_coef_load #(
         if (discarding) begin
           discarding <= ~coef_tlast;
         end else if (misplaced) begin
-          // an early tlast ends the packet, a missing one discards up to the next
-          discarding <= ~coef_tlast;
+          discarding <= 1'b1;
           beat_count <= 9'd0;
         end else begin
           beat_count <= last_beat ? 9'd0 : beat_count + 9'd1;
@@ -88,7 +86,6 @@ module cfr_coef_load #(
 
   // write buffer; reads win the macro, so a word may wait a cycle or two
   reg        write_valid;
-  reg        write_last;
   reg [95:0] write_data;
   reg [7:0]  write_addr;
   wire       write_issue;
@@ -111,33 +108,28 @@ module cfr_coef_load #(
     if (word_done) begin
       write_data <= {coef_tdata[23:0], assemble};
       write_addr <= (write_slot ? 8'd96 : 8'd0) + {1'b0, beat_count[8:2]};
-      write_last <= last_beat;
     end
   end
 
+  // A slot counts as complete from its last beat on, while its last word
+  // may still wait in the write buffer. That word (antenna 15, group 5) is
+  // read only at antenna 13's window, long after it is written.
   always @(posedge clk) begin
     if (rst) begin
-      set_done    <= 1'b0;
       slot_valid  <= 2'b00;
       active_slot <= 1'b0;
-    end else begin
-      if (swap) begin
-        active_slot             <= write_slot;
-        slot_valid[active_slot] <= 1'b0;
-        set_done                <= 1'b0;
-      end else begin
-        if (take_beat & last_beat)
-          set_done <= 1'b1;
-        if (write_done & write_last)
-          slot_valid[write_slot] <= 1'b1;
-      end
+    end else if (swap) begin
+      active_slot             <= write_slot;
+      slot_valid[active_slot] <= 1'b0;
+    end else if (take_beat & last_beat) begin
+      slot_valid[write_slot] <= 1'b1;
     end
   end
 
   // ready is registered; low while no slot is free, in a core reset, and
   // before a fourth beat that would find the write buffer still full
   wire [8:0] count_next = (accept & ~discarding) ? (misplaced | last_beat ? 9'd0 : beat_count + 9'd1) : beat_count;
-  wire       set_next = ~swap & (set_done | (take_beat & last_beat));
+  wire       set_next = ~swap & (slot_valid[write_slot] | (take_beat & last_beat));
   wire       write_next = word_done | (write_valid & ~write_done);
   wire       ready_next = ~core_reset & ~set_next & ~(write_next & count_next[1:0] == 2'd3);
 

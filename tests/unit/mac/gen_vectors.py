@@ -105,7 +105,8 @@ def budget_case(rng):
 
     # symbol B: second iteration from a preloaded m, with exact boundaries
     mods_b = [1, 1, 1, 1]
-    roots = [(rng.integers(100, 3000), rng.integers(100, 3000)) for _ in range(USERS)]
+    roots = [(0, int(rng.integers(100, 3000)))] + [(int(rng.integers(100, 3000)), int(rng.integers(100, 3000)))
+                                                   for _ in range(USERS - 1)]
     budgets_b = [int(a) ** 2 + int(b) ** 2 for a, b in roots]
     prefs_b = [64 * b for b in budgets_b]
     assert [user_budget(p, m) for p, m in zip(prefs_b, mods_b)] == budgets_b
@@ -120,18 +121,26 @@ def budget_case(rng):
     current_b[:, 0] = (-32768, -32768)
     prior[:, 1] = (32767, 32767)
     current_b[:, 1] = (-32768, -32768)
-    # |8 m + s e|^2 = 64 B exactly: m + e = root for s = 8, 2 m + e = 2 root for s = 4
-    for k in range(4, 140, 2):
-        s = 8 if k % 4 == 0 else 4
-        for u in range(USERS):
+    # exact boundaries: users 1 to 3 sit on |8 m + s e|^2 = 64 B (pass at s,
+    # fail at s + 1); user 0 sits on it or just over it by the test's least step
+    boundary = {}
+    for k in range(4, 148):
+        s = 1 + (k // 2) % 8
+        over = k % 2 == 1
+        for u in range(1, USERS):
             root = np.array(roots[u])
-            e = rng.integers(-4000, 4000, size=2) * (2 if s == 4 else 1)
-            current_b[u, k] = e
-            prior[u, k] = root - e if s == 8 else (2 * root - e) // 2
-        # one user just over the boundary on every fourth such tone
-        if k % 8 == 6:
-            current_b[0, k, 0] += 2
+            t = np.sign(root) * rng.integers(1, 200, size=2)
+            current_b[u, k] = 8 * t
+            prior[u, k] = root - s * t
+        step = {1: 1, 3: 1, 5: 1, 7: 1, 2: 2, 6: 2, 4: 4, 8: 8}[s] if over else 0
+        e_i = next(e for e in range(-16, 17) if (step - s * e) % 8 == 0 and e != 0)
+        t_q = rng.integers(1, 200)
+        current_b[0, k] = (e_i, 8 * t_q)
+        prior[0, k] = ((step - s * e_i) // 8, roots[0][1] - s * t_q)
+        boundary[k] = (s, over)
     scale_b, new_b = budget(current_b, prior, budgets_b)
+    for k, (s, over) in boundary.items():
+        assert (scale_b[k] < s) if over else (scale_b[k] == s), (k, s, over, scale_b[k])
     print(f"budget symbol B scales {histogram(scale_b, slice(None))}")
 
     write("budget_cfg.hex", mods_a + prefs_a + mods_b + prefs_b, 8)
