@@ -34,14 +34,14 @@ module cfr_budget #(
   reg [1:0]   user_count;
   reg         budget_busy;
 
-  reg [10:0] factor;
+  reg [15:0] factor;
 
   always @(*) begin
     case (mod_shift[1:0])
-      2'd0:    factor = 11'd2007;
-      2'd1:    factor = 11'd1024;
-      2'd2:    factor = 11'd419;
-      default: factor = 11'd80;
+      2'd0:    factor = 16'd2007;
+      2'd1:    factor = 16'd1024;
+      2'd2:    factor = 16'd419;
+      default: factor = 16'd80;
     endcase
   end
 

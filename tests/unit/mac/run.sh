@@ -39,6 +39,8 @@ run() {
 run simulate_path_1 $SIMULATE -f tests/unit/mac/path.f --top tb_path --seed 1 +hold=0
 run simulate_path_2 $SIMULATE -f tests/unit/mac/path.f --top tb_path --seed 2 +hold=25
 run simulate_path_3 $SIMULATE -f tests/unit/mac/path.f --top tb_path --seed 3 +hold=50
+run simulate_path_all_tones $SIMULATE -f tests/unit/mac/path.f --top tb_path --seed 5 +hold=20 +all_tones
+run simulate_path_one_lane $SIMULATE -f tests/unit/mac/path.f --top tb_path -G LANES=1 --seed 4 +hold=30
 run simulate_budget_1 $SIMULATE -f tests/unit/mac/budget.f --top tb_budget --seed 1 +hold=0
 run simulate_budget_2 $SIMULATE -f tests/unit/mac/budget.f --top tb_budget --seed 2 +hold=40
 run simulate_coef_1 $SIMULATE -f tests/unit/mac/coef.f --top tb_coef --seed 1
@@ -50,7 +52,11 @@ for bench in path budget coef; do
         -Mdir $out/verilator_$bench -o tb_$bench -f tests/unit/mac/$bench.f > $out/verilator_$bench.log 2>&1 \
         || { echo "Verilator build of tb_$bench failed (log in $out/verilator_$bench.log)"; exit 1; }
 done
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_path -GLANES=1 \
+    -Mdir $out/verilator_path_one_lane -o tb_path -f tests/unit/mac/path.f > $out/verilator_path_one_lane.log 2>&1 \
+    || { echo "Verilator build of tb_path with one lane failed (log in $out/verilator_path_one_lane.log)"; exit 1; }
 run verilator_path_1 $out/verilator_path/tb_path +hold=30
+run verilator_path_one_lane $out/verilator_path_one_lane/tb_path +hold=20
 run verilator_budget_1 $out/verilator_budget/tb_budget +hold=30
 run verilator_coef_1 $out/verilator_coef/tb_coef
 

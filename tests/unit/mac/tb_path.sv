@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-module tb_path;
+module tb_path #(
+  parameter LANES = 2
+);
 
-  localparam LANES = 2;
   localparam SLOT  = 528;
 
   reg          clk = 1'b0;
@@ -137,7 +138,7 @@ module tb_path;
     dist_data    = dist_valid ? dist_words[(iteration * 16 + antenna) * 288 + tone] : 32'hxxxxxxxx;
     dist_tone    = dist_valid ? tone : 9'hxxx;
     dist_antenna = antenna;
-    dist_lane    = antenna % 2;
+    dist_lane    = (LANES == 2) ? antenna % 2 : 0;
     dist_first   = antenna == 0;
     dist_last    = antenna == 15;
     dist_iter    = iteration;
@@ -151,7 +152,7 @@ module tb_path;
     if (streaming && step / SLOT < 16 && step / SLOT != announced) begin
       announced      <= step / SLOT;
       window_start   <= 1'b1;
-      window_lane    <= (step / SLOT) % 2;
+      window_lane    <= (LANES == 2) ? (step / SLOT) % 2 : 0;
       window_antenna <= step / SLOT;
     end
     if (budget_done)
@@ -241,6 +242,10 @@ module tb_path;
   initial begin
     if (!$value$plusargs("hold=%d", hold_percent))
       hold_percent = 25;
+    #0.01;
+    if ($test$plusargs("all_tones"))
+      for (k = 0; k < 288; k = k + 1)
+        in_subset[k] = 1'b1;
     for (k = 0; k < 288; k = k + 1)
       subset_size = subset_size + in_subset[k];
     repeat (4) @(negedge clk);
@@ -267,8 +272,8 @@ module tb_path;
       errors = errors + 1;
     end
     if (errors == 0)
-      $display("BENCH PASS path: %0d current errors, %0d tone scales and cumulative errors match, holds %0d%%",
-               checked, 2 * subset_size, hold_percent);
+      $display("BENCH PASS path: %0d current errors, %0d tone scales and cumulative errors match, %0d lanes, holds %0d%%",
+               checked, 2 * subset_size, LANES, hold_percent);
     else
       $display("BENCH FAIL path: %0d mismatches", errors);
     $finish;
