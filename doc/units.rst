@@ -355,8 +355,9 @@ of cycle 3 and the cumulative error in cycle 5. The write-back latency is
 therefore seven active cycles. Only the first iteration skips the read.
 
 The read ports are a multiplexer of 288 entries behind the sequencer's
-address register, which takes up to about 330 ps of the period at SS. The
-sequencer registers ``scale_data`` before it uses it.
+address register. Synthesis estimates it at about 350 ps at SS, so the
+sequencer registers ``scale_data`` before it uses it. An address above 287
+reads an undefined value.
 
 ``cfr_coef_load``
 -----------------
