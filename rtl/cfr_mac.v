@@ -5,6 +5,7 @@ module cfr_mac (
   input             first,
   input      [23:0] coef,
   input      [31:0] sample,
+  input      [35:0] triple,
   input      [31:0] acc_in,
   output reg [31:0] acc_out
 );
@@ -24,46 +25,48 @@ module cfr_mac (
   wire [11:0] c_i = coef_q[11:0];
   wire [11:0] c_q = coef_q[23:12];
 
-  // partial products
-  wire [6*WIDTH-1:0] rows_ii;
-  wire [6*WIDTH-1:0] rows_qq;
-  wire [6*WIDTH-1:0] rows_iq;
-  wire [6*WIDTH-1:0] rows_qi;
+  // partial products, radix-8 digits of the coefficient on the shared 3 D
+  wire [17:0] t_i = triple[17:0];
+  wire [17:0] t_q = triple[35:18];
+  wire [4*WIDTH-1:0] rows_ii;
+  wire [4*WIDTH-1:0] rows_qq;
+  wire [4*WIDTH-1:0] rows_iq;
+  wire [4*WIDTH-1:0] rows_qi;
   wire               neg_ii;
   wire               neg_qq;
   wire               neg_iq;
   wire               neg_qi;
 
-  cfr_mac_booth #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_ii (
-    .x (d_i), .y (c_i), .negate (1'b0), .rows (rows_ii), .neg_last (neg_ii)
+  cfr_mac_booth8 #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_ii (
+    .x (d_i), .x3 (t_i), .y (c_i), .negate (1'b0), .rows (rows_ii), .neg_last (neg_ii)
   );
 
-  cfr_mac_booth #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_qq (
-    .x (d_q), .y (c_q), .negate (1'b1), .rows (rows_qq), .neg_last (neg_qq)
+  cfr_mac_booth8 #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_qq (
+    .x (d_q), .x3 (t_q), .y (c_q), .negate (1'b1), .rows (rows_qq), .neg_last (neg_qq)
   );
 
-  cfr_mac_booth #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_iq (
-    .x (d_i), .y (c_q), .negate (1'b0), .rows (rows_iq), .neg_last (neg_iq)
+  cfr_mac_booth8 #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_iq (
+    .x (d_i), .x3 (t_i), .y (c_q), .negate (1'b0), .rows (rows_iq), .neg_last (neg_iq)
   );
 
-  cfr_mac_booth #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_qi (
-    .x (d_q), .y (c_i), .negate (1'b0), .rows (rows_qi), .neg_last (neg_qi)
+  cfr_mac_booth8 #(.XW(16), .YW(12), .WIDTH(WIDTH)) u_booth_qi (
+    .x (d_q), .x3 (t_q), .y (c_i), .negate (1'b0), .rows (rows_qi), .neg_last (neg_qi)
   );
 
-  // last digits' +1 and the rounding half of round11 share bits 11:10
-  wire [WIDTH-1:0] extra_i = {{(WIDTH-12){1'b0}}, neg_ii | neg_qq, ~(neg_ii ^ neg_qq), 10'd0};
-  wire [WIDTH-1:0] extra_q = {{(WIDTH-12){1'b0}}, neg_iq | neg_qi, ~(neg_iq ^ neg_qi), 10'd0};
+  // last digits' +1 at bit 9 and the rounding half of round11 share bits 11:9
+  wire [WIDTH-1:0] extra_i = {{(WIDTH-12){1'b0}}, neg_ii & neg_qq, ~(neg_ii & neg_qq), neg_ii ^ neg_qq, 9'd0};
+  wire [WIDTH-1:0] extra_q = {{(WIDTH-12){1'b0}}, neg_iq & neg_qi, ~(neg_iq & neg_qi), neg_iq ^ neg_qi, 9'd0};
 
   wire [WIDTH-1:0] sum_i;
   wire [WIDTH-1:0] carry_i;
   wire [WIDTH-1:0] sum_q;
   wire [WIDTH-1:0] carry_q;
 
-  cfr_mac_csa #(.ROWS(13), .WIDTH(WIDTH)) u_tree_i (
+  cfr_mac_csa #(.ROWS(9), .WIDTH(WIDTH)) u_tree_i (
     .rows ({extra_i, rows_qq, rows_ii}), .sum (sum_i), .carry (carry_i)
   );
 
-  cfr_mac_csa #(.ROWS(13), .WIDTH(WIDTH)) u_tree_q (
+  cfr_mac_csa #(.ROWS(9), .WIDTH(WIDTH)) u_tree_q (
     .rows ({extra_q, rows_qi, rows_iq}), .sum (sum_q), .carry (carry_q)
   );
 

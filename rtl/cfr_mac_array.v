@@ -79,18 +79,24 @@ module cfr_mac_array #(
     end
   endgenerate
 
-  // distortion operand
+  // distortion operand and its triple, shared by the four users
   reg [31:0] sample_1;
   reg [31:0] sample_2;
+  reg [35:0] triple_2;
 
   always @(posedge clk) begin
     if (take)
       sample_1 <= dist_data;
   end
 
+  wire [17:0] triple_i = {{2{sample_1[15]}}, sample_1[15:0]} + {sample_1[15], sample_1[15:0], 1'b0};
+  wire [17:0] triple_q = {{2{sample_1[31]}}, sample_1[31:16]} + {sample_1[31], sample_1[31:16], 1'b0};
+
   always @(posedge clk) begin
-    if (en & valid[1])
+    if (en & valid[1]) begin
       sample_2 <= sample_1;
+      triple_2 <= {triple_q, triple_i};
+    end
   end
 
   // coefficient register file
@@ -171,6 +177,7 @@ module cfr_mac_array #(
     .first       (first[4]),
     .coef        (coef),
     .sample      (sample_2),
+    .triple      (triple_2),
     .acc_in      (acc_old),
     .acc_out     (acc_new)
   );
