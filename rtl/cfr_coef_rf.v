@@ -18,13 +18,15 @@ module cfr_coef_rf (
   genvar e;
   generate
     for (e = 0; e < 96; e = e + 2) begin : pair
+      localparam integer INDEX = e / 2;
+
       always @(posedge clk) begin
-        if (we[0] && waddr0[6:1] == e / 2)
+        if (we[0] && waddr0[6:1] == INDEX[5:0])
           entry[e] <= wdata0;
       end
 
       always @(posedge clk) begin
-        if (we[1] && waddr1[6:1] == e / 2)
+        if (we[1] && waddr1[6:1] == INDEX[5:0])
           entry[e+1] <= wdata1;
       end
     end
