@@ -252,6 +252,16 @@ module cfr_budget #(
   end
 
   // checks
+  reg announce_iter_2;
+  reg announce_odd_2;
+
+  always @(posedge clk) begin
+    if (en) begin
+      announce_iter_2 <= announce_iter[1];
+      announce_odd_2  <= announce_odd[1];
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst) begin
       assert (!(en && write_macro[0] && read_macro[0]))
@@ -262,6 +272,8 @@ module cfr_budget #(
         else $error("tone reached the budget unit before the budgets were ready");
       assert (!(en && (cur_valid != announce_valid[2])))
         else $error("tone reached the budget unit without its announcement");
+      assert (!(en && cur_valid && (cur_iter != announce_iter_2 || cur_tone[0] != announce_odd_2)))
+        else $error("tone reached the budget unit unlike its announcement");
     end
   end
 
