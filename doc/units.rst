@@ -349,10 +349,13 @@ last tone of the iteration (bin 511, tone 143, arrives last).
 The budgets ``B`` are computed one bit of ``K`` a cycle and are ready 45
 cycles after ``symbol_start`` rises. An assertion checks that no tone arrives
 before then. Counted in cycles with ``en`` high from the cycle that takes
-``cur_valid`` (cycle 0), the unit reads the word of ``u_acc_cum`` in cycle
--2 on the announcement of ``pre_valid``, writes the tone scale at the end
-of cycle 3 and the cumulative error in cycle 5. The write-back latency is
-therefore seven active cycles. Only the first iteration skips the read.
+``cur_valid`` (cycle 0), the unit registers ``cur_*`` at its input, reads
+the word of ``u_acc_cum`` in cycle -1 on the announcement of
+``pre_valid``, writes the tone scale at the end of cycle 4 and the
+cumulative error in cycle 6. The write-back latency is therefore seven
+active cycles. Only the first iteration skips the read. Assertions check
+that each tone arrives as it was announced and that no cumulative macro is
+read and written in one cycle.
 
 The read ports are a multiplexer of 288 entries behind the sequencer's
 address register. Synthesis estimates it at about 350 ps at SS, so the

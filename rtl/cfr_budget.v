@@ -87,21 +87,40 @@ module cfr_budget #(
     end
   end
 
-  // stage control, stage 0 is the cycle that takes cur_error
+  // input register, so the MAC array's wires end on flops
+  reg         taken;
+  reg [8:0]   taken_tone;
+  reg [127:0] taken_error;
+
+  always @(posedge clk) begin
+    if (rst)
+      taken <= 1'b0;
+    else if (en)
+      taken <= cur_valid;
+  end
+
+  always @(posedge clk) begin
+    if (en & cur_valid) begin
+      taken_tone  <= cur_tone;
+      taken_error <= cur_error;
+    end
+  end
+
+  // stage control, stage 0 is the cycle after the one that takes cur_error
   reg  [5:1] valid;
   reg  [8:0] tone [1:4];
-  wire [5:0] stage_valid = {valid, cur_valid};
+  wire [5:0] stage_valid = {valid, taken};
 
   always @(posedge clk) begin
     if (rst)
       valid <= 5'd0;
     else if (en)
-      valid <= {valid[4:1], cur_valid};
+      valid <= {valid[4:1], taken};
   end
 
   always @(posedge clk) begin
-    if (en & cur_valid)
-      tone[1] <= cur_tone;
+    if (en & taken)
+      tone[1] <= taken_tone;
   end
 
   genvar k;
@@ -114,7 +133,28 @@ module cfr_budget #(
     end
   endgenerate
 
-  // cumulative-error macros: read three cycles ahead of stage 0, written in stage 5
+  // announcement, three cycles ahead of cur_valid and four ahead of stage 0
+  reg [2:0] announce_valid;
+  reg [2:0] announce_odd;
+  reg [2:0] announce_iter;
+  reg [8:1] announce_word;
+
+  always @(posedge clk) begin
+    if (rst)
+      announce_valid <= 3'd0;
+    else if (en)
+      announce_valid <= {announce_valid[1:0], pre_valid};
+  end
+
+  always @(posedge clk) begin
+    if (en) begin
+      announce_odd  <= {announce_odd[1:0], pre_tone[0]};
+      announce_iter <= {announce_iter[1:0], pre_iter};
+      announce_word <= pre_tone[8:1];
+    end
+  end
+
+  // cumulative-error macros: read two cycles ahead of stage 0, written in stage 5
   wire [1:0]   write_macro;
   wire [1:0]   read_macro;
   reg  [1:0]   mem_ce;
@@ -129,7 +169,7 @@ module cfr_budget #(
   generate
     for (m = 0; m < 2; m = m + 1) begin : bank
       assign write_macro[m] = valid[4] & (tone[4][0] == m);
-      assign read_macro[m]  = pre_valid & pre_iter & (pre_tone[0] == m);
+      assign read_macro[m]  = announce_valid[0] & announce_iter[0] & (announce_odd[0] == m);
 
       always @(posedge clk) begin
         if (rst) begin
@@ -145,7 +185,7 @@ module cfr_budget #(
 
       always @(posedge clk) begin
         if (en)
-          mem_addr[m] <= write_macro[m] ? tone[4][8:1] : pre_tone[8:1];
+          mem_addr[m] <= write_macro[m] ? tone[4][8:1] : announce_word;
       end
 
       always @(posedge clk) begin
@@ -167,29 +207,24 @@ module cfr_budget #(
 
   // macro select for stage 0, registered from the announcement; the first
   // iteration selects neither and starts from zero
-  reg [2:0] announce_valid;
-  reg [1:0] announce_odd;
-  reg [1:0] announce_iter;
-  reg [1:0] select;
+  reg [7:0] select;
 
   always @(posedge clk) begin
-    if (rst) begin
-      announce_valid <= 3'd0;
-      select         <= 2'd0;
-    end else if (en) begin
-      announce_valid <= {announce_valid[1:0], pre_valid};
-      select         <= {2{announce_valid[1] & announce_iter[1]}} & {announce_odd[1], ~announce_odd[1]};
-    end
+    if (rst)
+      select <= 8'd0;
+    else if (en)
+      select <= {8{announce_valid[2] & announce_iter[2]}} & {4{announce_odd[2], ~announce_odd[2]}};
   end
 
-  always @(posedge clk) begin
-    if (en) begin
-      announce_odd  <= {announce_odd[0], pre_tone[0]};
-      announce_iter <= {announce_iter[0], pre_iter};
-    end
-  end
+  // one copy of the select for each user, to keep its fan-out off the trees
+  wire [127:0] cumulative;
 
-  wire [127:0] cumulative = ({128{select[0]}} & cum_q[0]) | ({128{select[1]}} & cum_q[1]);
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : pick
+      assign cumulative[32*c +: 32] = ({32{select[2*c]}} & cum_q[0][32*c +: 32]) | ({32{select[2*c+1]}} & cum_q[1][32*c +: 32]);
+    end
+  endgenerate
 
   // users
   reg  [3:0]  scale;
@@ -204,7 +239,7 @@ module cfr_budget #(
         .stage_valid    (stage_valid[4:0]),
         .budget         (budget[u]),
         .cumulative     (cumulative[32*u +: 32]),
-        .current        (cur_error[32*u +: 32]),
+        .current        (taken_error[32*u +: 32]),
         .scale          (scale),
         .pass           (pass[8*u +: 8]),
         .cumulative_new (cum_new[32*u +: 32])
@@ -252,15 +287,6 @@ module cfr_budget #(
   end
 
   // checks
-  reg announce_iter_2;
-  reg announce_odd_2;
-
-  always @(posedge clk) begin
-    if (en) begin
-      announce_iter_2 <= announce_iter[1];
-      announce_odd_2  <= announce_odd[1];
-    end
-  end
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -272,7 +298,7 @@ module cfr_budget #(
         else $error("tone reached the budget unit before the budgets were ready");
       assert (!(en && (cur_valid != announce_valid[2])))
         else $error("tone reached the budget unit without its announcement");
-      assert (!(en && cur_valid && (cur_iter != announce_iter_2 || cur_tone[0] != announce_odd_2)))
+      assert (!(en && cur_valid && (cur_iter != announce_iter[2] || cur_tone[0] != announce_odd[2])))
         else $error("tone reached the budget unit unlike its announcement");
     end
   end
