@@ -10,9 +10,8 @@ module cfr_status (
     output reg         inject,
     output reg         core_reset,
 
-    input  wire        symbol_begin,
-    input  wire        symbol_abort,
-    input  wire        symbol_end,
+    input  wire        busy,
+    input  wire        symbol_done,
     input  wire        grid_framing,
     input  wire        grid_discard,
     input  wire [1:0]  sec,
@@ -27,25 +26,15 @@ module cfr_status (
     output reg  [15:0] ded_count,
     output reg  [15:0] grid_discard_count,
     output reg  [15:0] coef_discard_count,
-    output reg  [15:0] symbol_cycles,
     output reg  [15:0] symbol_count
 );
 
     reg  [2:0]  command_seen;
     reg         clear_status;
     reg  [3:0]  sticky;
-    reg         first_valid;
-    reg  [15:0] first_cycles;
-    reg         second_valid;
-    reg  [15:0] second_cycles;
-    reg         next_first_valid;
-    reg  [15:0] next_first_cycles;
-    reg         next_second_valid;
-    reg  [15:0] next_second_cycles;
 
     wire        held;
     wire [2:0]  toggled;
-    wire        busy;
 
     // command edge detection
     // The seen copy follows the toggles in every cycle, reset included, so
@@ -90,7 +79,7 @@ module cfr_status (
         if (rst || clear_status) begin
             sticky <= 4'b0000;
         end else begin
-            sticky <= sticky | {symbol_end, |ded, coef_framing, grid_framing};
+            sticky <= sticky | {symbol_done, |ded, coef_framing, grid_framing};
         end
     end
 
@@ -102,71 +91,22 @@ module cfr_status (
             grid_discard_count <= 16'd0;
             coef_discard_count <= 16'd0;
         end else begin
-            sec_count <= saturate(sec_count, {1'b0, sec[0]} + {1'b0, sec[1]});
-            ded_count <= saturate(ded_count, {1'b0, ded[0]} + {1'b0, ded[1]});
+            sec_count <= saturate(sec_count, sec);
+            ded_count <= saturate(ded_count, ded);
             grid_discard_count <= saturate(grid_discard_count, {1'b0, grid_discard});
             coef_discard_count <= saturate(coef_discard_count, {1'b0, coef_discard});
         end
     end
 
-    // symbol timing
-    // Two symbols can be in flight: one still loading its grid while the
-    // one before it drains. Each has its own counter, the oldest first.
-    // A begin and an abort in one cycle are a symbol cut at its first beat.
-    always @(*) begin
-        next_first_valid = first_valid;
-        next_first_cycles = saturate(first_cycles, {1'b0, first_valid});
-        next_second_valid = second_valid;
-        next_second_cycles = saturate(second_cycles, {1'b0, second_valid});
-
-        if (symbol_end) begin
-            next_first_valid = second_valid;
-            next_first_cycles = next_second_cycles;
-            next_second_valid = 1'b0;
-        end
-
-        if (symbol_abort && !symbol_begin) begin
-            if (next_second_valid) begin
-                next_second_valid = 1'b0;
-            end else begin
-                next_first_valid = 1'b0;
-            end
-        end
-
-        if (symbol_begin && !symbol_abort) begin
-            if (next_first_valid) begin
-                next_second_valid = 1'b1;
-                next_second_cycles = 16'd1;
-            end else begin
-                next_first_valid = 1'b1;
-                next_first_cycles = 16'd1;
-            end
-        end
-    end
-
+    // completed symbols
     always @(posedge clk) begin
         if (rst) begin
-            first_valid <= 1'b0;
-            first_cycles <= 16'd0;
-            second_valid <= 1'b0;
-            second_cycles <= 16'd0;
-            symbol_cycles <= 16'd0;
             symbol_count <= 16'd0;
-        end else begin
-            first_valid <= next_first_valid;
-            first_cycles <= next_first_cycles;
-            second_valid <= next_second_valid;
-            second_cycles <= next_second_cycles;
-            if (symbol_end && first_valid) begin
-                symbol_cycles <= saturate(first_cycles, 2'd1);
-            end
-            if (symbol_end) begin
-                symbol_count <= symbol_count + 16'd1;
-            end
+        end else if (symbol_done) begin
+            symbol_count <= symbol_count + 16'd1;
         end
     end
 
-    assign busy = first_valid || second_valid;
     assign status = {sticky, active_slot, slot_valid, busy, core_reset};
 
     function [15:0] saturate;

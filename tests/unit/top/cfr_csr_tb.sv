@@ -44,9 +44,9 @@ module cfr_csr_tb;
     wire         inject;
     wire         core_reset;
 
-    reg          symbol_begin = 1'b0;
-    reg          symbol_abort = 1'b0;
-    reg          symbol_end = 1'b0;
+    reg          busy = 1'b0;
+    reg          symbol_done = 1'b0;
+    reg  [15:0]  symbol_cycles = 16'd0;
     reg          grid_framing = 1'b0;
     reg          grid_discard = 1'b0;
     reg  [1:0]   sec = 2'd0;
@@ -61,7 +61,6 @@ module cfr_csr_tb;
     wire [15:0]  ded_count;
     wire [15:0]  grid_discard_count;
     wire [15:0]  coef_discard_count;
-    wire [15:0]  symbol_cycles;
     wire [15:0]  symbol_count;
 
     integer      errors = 0;
@@ -137,9 +136,8 @@ module cfr_csr_tb;
         .resume(resume),
         .inject(inject),
         .core_reset(core_reset),
-        .symbol_begin(symbol_begin),
-        .symbol_abort(symbol_abort),
-        .symbol_end(symbol_end),
+        .busy(busy),
+        .symbol_done(symbol_done),
         .grid_framing(grid_framing),
         .grid_discard(grid_discard),
         .sec(sec),
@@ -153,7 +151,6 @@ module cfr_csr_tb;
         .ded_count(ded_count),
         .grid_discard_count(grid_discard_count),
         .coef_discard_count(coef_discard_count),
-        .symbol_cycles(symbol_cycles),
         .symbol_count(symbol_count)
     );
 
@@ -403,17 +400,13 @@ module cfr_csr_tb;
     // one cycle of one event line
     task automatic pulse(input integer line);
         case (line)
-            0: symbol_begin = 1'b1;
-            1: symbol_abort = 1'b1;
-            2: symbol_end = 1'b1;
+            2: symbol_done = 1'b1;
             3: grid_framing = 1'b1;
             4: coef_framing = 1'b1;
-            default: ded = 2'b10;
+            default: ded = 2'd2;
         endcase
         clk_cycles(1);
-        symbol_begin = 1'b0;
-        symbol_abort = 1'b0;
-        symbol_end = 1'b0;
+        symbol_done = 1'b0;
         grid_framing = 1'b0;
         coef_framing = 1'b0;
         ded = 2'b00;
@@ -572,24 +565,26 @@ module cfr_csr_tb;
         expect_pulses(8, 6, 6);
 
         // counters: two events a cycle, clear, saturation
-        pulse_events(10, 2'b11);
+        pulse_events(10, 2'd2);
         expect_read("SEC_COUNT", 12'h040, 32'd20);
         expect_read("DED_COUNT", 12'h044, 32'd20);
         expect_read("GRID_DISCARD", 12'h048, 32'd10);
         expect_read("COEF_DISCARD", 12'h04C, 32'd10);
         expect_read("STATUS ded", 12'h010, 32'h080);
-        pulse_events(3, 2'b10);
-        expect_read("SEC_COUNT one lane", 12'h040, 32'd23);
-        pulse_events(3, 2'b01);
-        expect_read("DED_COUNT other lane", 12'h044, 32'd26);
+        pulse_events(3, 2'd3);
+        expect_read("SEC_COUNT three a cycle", 12'h040, 32'd29);
+        pulse_events(3, 2'd1);
+        expect_read("DED_COUNT one a cycle", 12'h044, 32'd32);
         write(12'h008, 32'h2, 4'hF, 0);
         expect_counters(16'd0);
         expect_read("STATUS cleared", 12'h010, 32'h0);
-        pulse_events(32768, 2'b11);
+        pulse_events(32767, 2'd2);
+        expect_read("SEC_COUNT one short", 12'h040, 32'h0000_FFFE);
+        pulse_events(1, 2'd3);
         expect_read("SEC_COUNT full", 12'h040, 32'h0000_FFFF);
         expect_read("DED_COUNT full", 12'h044, 32'h0000_FFFF);
         expect_read("GRID_DISCARD half", 12'h048, 32'd32768);
-        pulse_events(32768, 2'b11);
+        pulse_events(32768, 2'd1);
         expect_read("SEC_COUNT saturated", 12'h040, 32'h0000_FFFF);
         expect_read("GRID_DISCARD saturated", 12'h048, 32'h0000_FFFF);
         expect_read("COEF_DISCARD saturated", 12'h04C, 32'h0000_FFFF);
@@ -598,8 +593,8 @@ module cfr_csr_tb;
         write(12'h008, 32'h2, 4'hF, 0);
         @(posedge clk);
         #1;
-        sec = 2'b11;
-        ded = 2'b01;
+        sec = 2'd3;
+        ded = 2'd1;
         grid_discard = 1'b1;
         coef_discard = 1'b1;
         grid_framing = 1'b1;
@@ -664,66 +659,29 @@ module cfr_csr_tb;
         expect_read("STATUS slot 0", 12'h010, 32'h004);
         slot_valid = 2'b00;
 
-        // symbol cycles: one symbol, two overlapping, an abort
+        // busy, symbol count and cycles
+        busy = 1'b1;
+        symbol_cycles = 16'd25185;
+        expect_read("STATUS busy", 12'h010, 32'h002);
+        expect_read("SYMBOL_CYCLES", 12'h050, 32'd25185);
+        busy = 1'b0;
         @(posedge clk);
         #1;
-        pulse(0);
-        clk_cycles(99);
-        check("busy", status[1], 1);
         pulse(2);
         clk_cycles(1);
-        check("symbol_cycles", symbol_cycles, 101);
         check("symbol_count", symbol_count, 1);
-        check("idle", status[1], 0);
-        expect_read("SYMBOL_CYCLES", 12'h050, 32'd101);
         expect_read("SYMBOL_COUNT", 12'h054, 32'd1);
         expect_read("STATUS done", 12'h010, 32'h100);
         check("irq done", irq, 1);
-        @(posedge clk);
-        #1;
-        pulse(0);
-        clk_cycles(49);
-        pulse(0);
-        clk_cycles(29);
-        symbol_end = 1'b1;
-        symbol_begin = 1'b1;
-        symbol_abort = 1'b1;
-        clk_cycles(1);
-        symbol_end = 1'b0;
-        symbol_begin = 1'b0;
-        symbol_abort = 1'b0;
-        check("symbol_cycles first", symbol_cycles, 81);
-        check("busy with the second", status[1], 1);
-        clk_cycles(10);
-        pulse(2);
-        check("symbol_cycles second", symbol_cycles, 42);
-        check("idle after two", status[1], 0);
-        pulse(0);
-        clk_cycles(5);
-        pulse(0);
-        clk_cycles(5);
-        pulse(1);
-        clk_cycles(5);
-        pulse(2);
-        check("symbol_cycles with abort", symbol_cycles, 19);
-        check("idle after abort", status[1], 0);
-        pulse(0);
-        clk_cycles(3);
-        symbol_end = 1'b1;
-        symbol_abort = 1'b1;
-        clk_cycles(1);
-        symbol_end = 1'b0;
-        symbol_abort = 1'b0;
-        check("symbol_cycles short", symbol_cycles, 5);
-        check("idle after abort and end", status[1], 0);
-        expect_read("SYMBOL_CYCLES short", 12'h050, 32'd5);
+        for (index = 0; index < 4; index = index + 1) begin
+            pulse(2);
+        end
+        symbol_cycles = 16'd5;
         expect_read("SYMBOL_COUNT 5", 12'h054, 32'd5);
         write(12'h008, 32'h2, 4'hF, 0);
         expect_read("SYMBOL_COUNT kept", 12'h054, 32'd5);
-        expect_read("SYMBOL_CYCLES kept", 12'h050, 32'd5);
         reset_core(3);
         expect_read("SYMBOL_COUNT reset", 12'h054, 32'd0);
-        expect_read("SYMBOL_CYCLES reset", 12'h050, 32'd0);
 
         // a write and a read in one cycle
         araddr = 12'h018;

@@ -2,8 +2,10 @@
 """Print a simulator file list for a bench of the top: the design's files from design.json, the kit's
 cell models that the RTL instantiates, then the bench files given on the command line.
 
-usage: files.py [--replace DIR] BENCH.sv ...
+usage: files.py [--replace DIR] [--own-cells] BENCH.sv ...
 --replace DIR puts DIR/NAME in place of every design file of the same NAME (a changed copy under test).
+--own-cells takes the behavioural cell models beside this script in place of the kit's, for two-state
+simulators, in which the kit's sequential primitives race.
 """
 import glob
 import json
@@ -15,6 +17,8 @@ replace = None
 if arguments[:1] == ["--replace"]:
     replace = arguments[1]
     arguments = arguments[2:]
+own_cells = "--own-cells" in arguments
+arguments = [name for name in arguments if name != "--own-cells"]
 
 design = json.load(open("design.json"))
 files = []
@@ -23,6 +27,11 @@ for pattern in design["files"]:
     if not matches:
         sys.exit(f"design.json names {pattern}, which matches no file")
     files += matches
+unlisted = sorted(set(glob.glob("rtl/*.v")) - set(files))
+if unlisted:
+    sys.exit(f"design.json leaves out {', '.join(unlisted)}")
+if len(set(files)) != len(files):
+    sys.exit("design.json names a file twice")
 if replace:
     files = [os.path.join(replace, os.path.basename(name)) if os.path.exists(os.path.join(replace, os.path.basename(name))) else name
              for name in files]
@@ -31,4 +40,7 @@ for folder in design.get("inc") or []:
     print(f"+incdir+{folder}")
 print("\n".join(files))
 print("\n".join(arguments))
-print("-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+if own_cells:
+    print(os.path.join(os.path.dirname(sys.argv[0]), "asap7_cells.v"))
+else:
+    print("-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")

@@ -1,0 +1,89 @@
+{
+  "top": "cfr",
+  "files": [
+    "models/*.v",
+    "rtl/cfr_reset_sync.v",
+    "rtl/cfr_clock_gate.v",
+    "rtl/cfr_sram_*.v",
+    "rtl/cfr_regfile_*.v",
+    "rtl/cfr_secded_*.v",
+    "rtl/cfr_fft*.v",
+    "rtl/cfr_clip*.v",
+    "rtl/cfr_lane*.v",
+    "rtl/cfr_coef_rf*.v",
+    "rtl/cfr_mac*.v",
+    "rtl/cfr_budget*.v",
+    "rtl/cfr_coef_load*.v",
+    "rtl/cfr_seq_*.v",
+    "rtl/cfr_out_*.v",
+    "rtl/cfr_grid_seq*.v",
+    "rtl/cfr_csr*.v",
+    "rtl/cfr_status.v",
+    "rtl/cfr.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678168,
+      "target_ns": 0.678168
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.356336,
+      "target_ns": 1.356336
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cfr_tb",
+    "files": [
+      "tb/cfr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cfr_model.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cfr_func.sdc",
+      "constraints/cfr_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
