@@ -467,32 +467,31 @@ outputs is high, so that the pulse ends.
      - from
      - width
      - function
-   * - ``symbol_begin``
+   * - ``busy``
      - ``u_seq``
      - 1
-     - the first grid beat of a symbol moves
-   * - ``symbol_abort``
-     - ``u_seq``
-     - 1
-     - the symbol that began last is discarded by a framing error (in the
-       cycle of its ``symbol_begin`` or later, before the next one)
-   * - ``symbol_end``
+     - level, a symbol in flight, passed to ``STATUS``
+   * - ``symbol_done``
      - ``u_seq``
      - 1
      - the last output beat of a symbol moves
+   * - ``symbol_cycles``
+     - ``u_seq``
+     - 16
+     - level, wired straight to ``SYMBOL_CYCLES``
    * - ``grid_framing``, ``grid_discard``
      - ``u_seq``
      - 1
-     - a grid framing error; a grid beat discarded
-   * - ``sec``, ``ded``
+     - a grid framing error, and a discarded grid beat
+   * - ``sec_events``, ``ded_events``
      - ``u_seq``
      - 2
-     - a corrected and a double-bit error, one bit for each of two
-       decoders
-   * - ``coef_framing``, ``coef_discard``
+     - the number of corrected and of double-bit errors in the cycle, 0 to
+       3
+   * - ``framing``, ``discard``
      - ``u_coef``
      - 1
-     - a coefficient framing error; a coefficient beat discarded
+     - a coefficient framing error, and a discarded coefficient beat
    * - ``slot_valid``, ``active_slot``
      - ``u_coef``
      - 2, 1
@@ -515,20 +514,20 @@ It drives these back to the core:
      - pulse
    * - ``resume``
      - 2
-     - ``RESUME`` as sampled with the last ``clear_core_reset``: bit 0
-       grid, bit 1 coefficients
+     - ``RESUME`` as sampled with the last ``clear_core_reset`` (bit 0
+       grid, bit 1 coefficients)
    * - ``inject``
      - 1
-     - pulse; ``cfr_csr`` gives the ``INJECT`` fields as a level
-       (``inject_field``, 28 bits)
+     - pulse, with the ``INJECT`` fields as a level from ``cfr_csr``
 
 The register bank gives ``enable``, ``clip_level``, ``gain`` (already
 limited to 9), ``user_mod`` (8 bits, user ``u`` in bits ``2u + 1 : 2u``)
 and ``user_pref`` (128 bits, user ``u`` in bits ``32u + 31 : 32u``) as
-levels in ``clk_cfg``. ``busy`` of ``STATUS`` is kept by ``cfr_status``
-from the three symbol events.
+levels in ``clk_cfg``.
 
-Each unit clock gate opens on ``active`` of its unit, or on the aligned
-reset. ``u_seq`` drives ``busy`` (a symbol in flight) and ``active``, and
-``u_coef`` drives ``active``. The lanes, the MAC array and the budget unit
-open on ``busy`` of ``u_seq`` until they give an activity of their own.
+Each unit clock gate opens on the activity of its unit or on the aligned
+reset. ``u_coef`` gives ``active``. The lanes, the MAC array and the budget
+unit open on ``busy`` of ``u_seq`` until they give an activity of their
+own. The gate of ``u_seq`` stays open until the sequencer gives an
+``active`` that also covers its idle handshakes, its command pulses and the
+cycle after each event pulse.
