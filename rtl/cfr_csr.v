@@ -49,8 +49,6 @@ module cfr_csr #(
     localparam [9:0] IRQ_ENABLE = 10'h005;
     localparam [9:0] CLIP_LEVEL = 10'h006;
     localparam [9:0] RESIDUAL_GAIN = 10'h007;
-    localparam [9:0] USER_MOD = 10'h008;
-    localparam [9:0] USER_PREF = 10'h009;
     localparam [9:0] SEC_COUNT = 10'h010;
     localparam [9:0] DED_COUNT = 10'h011;
     localparam [9:0] GRID_DISCARD = 10'h012;
@@ -71,8 +69,9 @@ module cfr_csr #(
     reg  [3:0]  irq_enable;
     reg  [3:0]  gain_field;
 
-    integer     user;
     wire        write;
+    wire        user_word;
+    wire [1:0]  user;
     wire [31:0] mask;
     reg  [31:0] read_value;
 
@@ -118,6 +117,10 @@ module cfr_csr #(
         end
     end
 
+    // USER_MOD and USER_PREF pairs from 0x020
+    assign user_word = aw_word[9:3] == 7'h01;
+    assign user = aw_word[2:1];
+
     // byte strobes
     assign mask = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
 
@@ -159,13 +162,11 @@ module cfr_csr #(
                 default: begin
                 end
             endcase
-            for (user = 0; user < 4; user = user + 1) begin
-                if (aw_word == USER_MOD + 2 * user) begin
-                    user_mod[2 * user +: 2] <= (user_mod[2 * user +: 2] & ~mask[1:0]) | (w_data[1:0] & mask[1:0]);
-                end
-                if (aw_word == USER_PREF + 2 * user) begin
-                    user_pref[32 * user +: 32] <= (user_pref[32 * user +: 32] & ~mask) | (w_data & mask);
-                end
+            if (user_word && !aw_word[0]) begin
+                user_mod[2 * user +: 2] <= (user_mod[2 * user +: 2] & ~mask[1:0]) | (w_data[1:0] & mask[1:0]);
+            end
+            if (user_word && aw_word[0]) begin
+                user_pref[32 * user +: 32] <= (user_pref[32 * user +: 32] & ~mask) | (w_data & mask);
             end
         end
     end
