@@ -486,9 +486,10 @@ module cfr_tb;
     for (int k = first; k <= last; k++) begin
       wait_output(k);
       repeat (24) @(posedge clk);
-      symbol_cycles[k] = u_sink.done_cycle[k] - grid_first[k];
+      // both end cycles counted
+      symbol_cycles[k] = u_sink.done_cycle[k] - grid_first[k] + 1;
       reg_read(SYMBOL_CYCLES, value);
-      if (value[15:0] != symbol_cycles[k][15:0])
+      if (value[15:0] != ((symbol_cycles[k] > 65535) ? 16'hFFFF : symbol_cycles[k][15:0]))
         fail($sformatf("symbol %0d: SYMBOL_CYCLES %0d, counted %0d", k, value[15:0], symbol_cycles[k]));
       reg_read(SYMBOL_COUNT, value);
       if (value[15:0] != 16'(count_before + k - first + 1))
@@ -928,6 +929,8 @@ module cfr_tb;
     // reset values
     for (int i = 0; i < 23; i++) reg_expect(12'(4 * i), reset_value(12'(4 * i)), '1, "reset value");
     check_irq(0, "after reset");
+    u_axi.write(COMMAND, CLEAR_CORE_RESET, 4'b1110, 0);
+    reg_expect(STATUS, CORE_RESET, '1, "COMMAND written without its byte strobe");
     command(CLEAR_CORE_RESET);
     reg_expect(STATUS, 0, '1, "after clear_core_reset");
 
