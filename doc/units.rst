@@ -20,10 +20,13 @@ Hierarchy
      - notes
    * - ``u_rst_core``, ``u_rst_cfg``
      - ``cfr_reset_sync``
-     - two synchronizer flops, then two aligned flops
-   * - ``u_cg_*``
+     - synchronizer kit cells ``sync_0`` and ``sync_1``, then the aligned
+       flops ``aligned_0`` and ``aligned_1``
+   * - ``u_cg_seq``, ``u_cg_macs``, ``u_cg_budget``, ``u_cg_coef``,
+       ``u_cg_lane[l].u_cg``
      - ``cfr_clock_gate``
-     - one gate a unit beside the clock root, ``ICGx1_ASAP7_75t_R`` inside
+     - one gate a unit beside the clock root, ``u_icg``
+       (``ICGx1_ASAP7_75t_R``) inside
    * - ``u_csr``
      - ``cfr_csr``
      - register bank, ``clk_cfg``
@@ -33,9 +36,9 @@ Hierarchy
    * - ``u_seq``
      - ``cfr_grid_seq``
      - owns ``u_grid_mem[0..5]`` through ``cfr_sram_2048x39``
-   * - ``u_lane[l]``
+   * - ``u_lane[l].u_core``
      - ``cfr_lane``
-     - ``u_fft`` (``cfr_fft``, with ``u_delay256`` and ``u_delay128``),
+     - ``u_lane`` is the generate loop over the lanes; ``u_fft`` (``cfr_fft``, with ``u_delay256`` and ``u_delay128``),
        ``u_clip`` (``cfr_clip``)
    * - ``u_macs``
      - ``cfr_mac_array``
