@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 1,
     "plusargs": [
       "+test=workload"
     ]
