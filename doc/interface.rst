@@ -171,7 +171,9 @@ the target macros are busy with the lanes.
 A ``grid_tlast`` on any beat but the 2,304th, or its absence on the
 2,304th, is a framing error. The symbol is discarded, the grid framing
 status bit is set, and the stream then discards beats up to and including
-the next ``grid_tlast``. Discarded beats are counted.
+the next ``grid_tlast``, also when the failing beat carried ``grid_tlast``
+itself. Each beat discarded after the failing beat is counted in
+``GRID_DISCARD``. The beats of the discarded symbol are not.
 
 Coefficient input
 ~~~~~~~~~~~~~~~~~
@@ -192,8 +194,10 @@ received waits with its grid loaded until one arrives.
 
 A ``coef_tlast`` in the wrong place is a framing error: the partial set is
 discarded, its slot stays free, the coefficient framing status bit is set,
-and the stream discards beats up to and including the next ``coef_tlast``.
-Discarded beats are counted.
+and the stream discards beats up to and including the next ``coef_tlast``,
+also when the failing beat carried ``coef_tlast`` itself. Each beat
+discarded after the failing beat is counted in ``COEF_DISCARD``. The beats
+of the partial set are not.
 
 Output
 ~~~~~~
@@ -210,8 +214,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reads of unlisted addresses
-return 0, and writes to them are ignored. Write strobes apply per byte to
-read-write registers and to ``COMMAND``. Every write and read completes with
+return 0, and writes to them are ignored. Bits outside a register's fields
+read 0. Write strobes apply per byte to read-write registers and to
+``COMMAND``. Every write and read completes with
 OKAY.
 
 .. list-table::
@@ -319,10 +324,13 @@ OKAY.
 ``STATUS`` bits 0 and 5 to 8 are sticky in the ``clk`` domain.
 ``core_reset`` is set by a reset of ``clk`` and cleared only by
 ``clear_core_reset``. Bits 5 to 8 are cleared by ``clear_status``, which
-also clears the four counters. ``symbol_done`` is set when a symbol's last
+also clears the four event counters (``SEC_COUNT`` to ``COEF_DISCARD``) but
+not ``SYMBOL_CYCLES`` or ``SYMBOL_COUNT``. ``symbol_done`` is set when a symbol's last
 output beat moves. ``busy`` is high from a symbol's first grid beat to its
-last output beat, or to its discard after a framing error. ``slot_valid[i]`` is high while slot ``i`` holds a
-complete set, and ``active_slot`` names the slot in use. ``cfg_irq`` is the
+last output beat, or to its discard after a framing error.
+``slot_valid[i]`` is high while slot ``i`` holds a complete set, and
+``active_slot`` names the slot in use. The swap at a symbol start clears
+``slot_valid`` of the slot that it frees. ``cfg_irq`` is the
 OR of ``STATUS`` bits 5 to 8 each ANDed with its enable.
 
 ``inject`` arms a one-shot error injection in each lane of the lane mask:
@@ -379,7 +387,9 @@ bit is set discards beats up to and including its next ``tlast``, and a
 stream whose bit is clear takes its next beat as the first of a packet. An
 output packet in progress ends without ``out_tlast``, and ``out_tvalid``
 stays low from the reset on. The register bank is not affected and keeps
-its settings. The counters in the ``clk`` domain return to 0.
+its settings. The counters and sticky bits in the ``clk`` domain return to
+0, so that ``STATUS`` reads 0x1 (``core_reset`` alone) after the reset, as
+it does after power-on.
 
 A reset of ``clk_cfg`` alone returns every register to its reset value,
 drops any AXI4-Lite transaction in progress, and holds every AXI4-Lite
