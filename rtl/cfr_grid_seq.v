@@ -119,7 +119,7 @@ module cfr_grid_seq #(
   );
 
   // grid input
-  wire e_valid;
+  wire [1:0] e_valid;
   wire e_group;
   wire [1:0] e_local0;
   wire [1:0] e_local1;
@@ -127,7 +127,7 @@ module cfr_grid_seq #(
   wire [10:0] e_addr1;
   wire [38:0] e_data0;
   wire [38:0] e_data1;
-  wire e_go;
+  wire [1:0] e_go;
   wire first_beat;
   wire dropped;
 
@@ -347,7 +347,7 @@ module cfr_grid_seq #(
 
   wire [3:0] busy_group = {1'b1, e_group ? busy_m[5:3] : busy_m[2:0]};
 
-  assign e_go = e_valid & ~busy_group[e_local0] & ~busy_group[e_local1];
+  assign e_go = e_valid & ~{busy_group[e_local1], busy_group[e_local0]};
 
   genvar m;
 
@@ -393,8 +393,8 @@ module cfr_grid_seq #(
       // a buffer could overflow in the next cycle
       assign danger[m] = {1'b0, count} + push[0] + push[1] + push[2] + next[0] + next[1] + next[2] > 4'd4;
 
-      wire in_hit0 = e_go & (e_group == G) & (e_local0 == R);
-      wire in_hit1 = e_go & (e_group == G) & (e_local1 == R);
+      wire in_hit0 = e_go[0] & (e_group == G) & (e_local0 == R);
+      wire in_hit1 = e_go[1] & (e_group == G) & (e_local1 == R);
 
       cfr_seq_port #(
         .LOCAL(R)

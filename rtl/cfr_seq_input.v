@@ -16,7 +16,7 @@ module cfr_seq_input (
   output reg pending,
   output frame_error,
   output abort_req,
-  output reg e_valid,
+  output reg [1:0] e_valid,
   output reg e_group,
   output reg [1:0] e_local0,
   output reg [1:0] e_local1,
@@ -24,7 +24,7 @@ module cfr_seq_input (
   output reg [10:0] e_addr1,
   output reg [38:0] e_data0,
   output reg [38:0] e_data1,
-  input e_go,
+  input [1:0] e_go,
   output first_beat,
   output dropped,
   output reg framing,
@@ -54,8 +54,13 @@ module cfr_seq_input (
   assign frame_error = i0_valid & ~discard & (i0_last != symbol_last);
   assign abort_req = frame_error & running;
 
+  // the two tones of a beat go to different macros and are written apart
+  wire [1:0] e_left = e_valid & ~e_go;
+  wire e_free = e_left == 2'b00;
+  wire e_finish = (e_valid != 2'b00) & e_free;
+
   wire i0_drop = i0_valid & (discard | frame_error);
-  wire i0_move = i0_valid & ~discard & ~frame_error & (~e_valid | e_go);
+  wire i0_move = i0_valid & ~discard & ~frame_error & e_free;
   wire i0_done = i0_drop | i0_move;
 
   wire accept = grid_tvalid & grid_tready;
@@ -104,7 +109,7 @@ module cfr_seq_input (
                       (i0_valid & discard & i0_last) ? 1'b0 : discard;
   wire in_packet_next = accept ? ~grid_tlast : in_packet;
   wire i0_next = accept | (i0_valid & ~i0_done);
-  wire e_next = (e_valid & ~e_go & ~frame_error) | i0_move;
+  wire e_next = (~e_free & ~frame_error) | i0_move;
   wire release_grid = grid_release | abort_done | (frame_error & ~running);
   wire busy_next = (grid_busy | (i0_move & first)) & ~release_grid;
 
@@ -112,7 +117,7 @@ module cfr_seq_input (
     if (rst) begin
       grid_tready <= 1'b0;
       i0_valid <= 1'b0;
-      e_valid <= 1'b0;
+      e_valid <= 2'b00;
       discard <= 1'b0;
       in_packet <= 1'b0;
       antenna <= 4'd0;
@@ -132,7 +137,7 @@ module cfr_seq_input (
       grid_tready <= ~core_reset & ~(accept & grid_tlast) & ~(i0_next & e_next) &
                      (discard_next | in_packet_next | (enable & ~busy_next));
       i0_valid <= i0_next;
-      e_valid <= e_next;
+      e_valid <= frame_error ? 2'b00 : i0_move ? 2'b11 : e_left;
       discard <= discard_next;
       in_packet <= clear_core_reset & core_reset ? 1'b0 : in_packet_next;
       grid_busy <= busy_next;
@@ -178,7 +183,7 @@ module cfr_seq_input (
 
       if (frame_error | grid_release | abort_done)
         loaded <= 5'd0;
-      else if (e_valid & e_go & e_antenna_done)
+      else if (e_finish & e_antenna_done)
         loaded <= loaded + 5'd1;
     end
   end

@@ -178,9 +178,10 @@ module cfr_seq_sched #(
       slot_enter <= 1'b0;
       rec_push <= en & (state == RUN) & ~reading & (count == 9'd15);
 
+      // the budget unit may finish before the last slot of the pass ends
       if (budget_done)
         budget_seen <= 1'b1;
-      else if (state != BUDGET)
+      else if (slot_enter & (slot == 6'd0))
         budget_seen <= 1'b0;
 
       if (abort_req)

@@ -20,8 +20,8 @@ module seq_lane_model (
   output reg [8:0] res_index,
   output reg [31:0] res_data
 );
-  int engine_delay = 20;
-  int clip_delay = 28;
+  int engine_delay = 19;
+  int clip_delay = 21;
 
   typedef struct {
     longint t;
