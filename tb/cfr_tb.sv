@@ -384,6 +384,7 @@ module cfr_tb;
     shadow_reset();
     u_axi.check_en = 1;
     u_sink.check_en = 1;
+    u_sink.armed = 1;
     stream_checks = 1;
     if (clear) begin
       reg_expect(STATUS, CORE_RESET, CORE_RESET, "after power-on reset");
@@ -495,7 +496,8 @@ module cfr_tb;
       if (value[15:0] != 16'(count_before + k - first + 1))
         fail($sformatf("symbol %0d: SYMBOL_COUNT %0d, expected %0d", k, value[15:0],
                        count_before + k - first + 1));
-      $display("symbol %0d: %0d cycles, first grid beat at cycle %0d", k, symbol_cycles[k], grid_first[k]);
+      $display("symbol %0d: %0d cycles, grid from cycle %0d, output from cycle %0d", k, symbol_cycles[k],
+               grid_first[k], u_sink.first_cycle[k]);
     end
   endtask
 
@@ -1070,6 +1072,8 @@ module cfr_tb;
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+    // the calling process must print nothing more before the simulation ends
+    forever @(posedge clk);
   endtask
 
   string test = "";

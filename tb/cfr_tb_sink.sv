@@ -32,6 +32,7 @@ module cfr_tb_sink #(
   int          stall = 0;         // percent of cycles with out_tready low
   int          long_stall = 0;    // per 10,000 cycles, start of a long stall
   bit          check_en = 0;
+  bit          armed = 0;         // beats count from the end of the power-on reset
   logic [31:0] seed = 32'h2545_F491;
 
   int     antenna_beats [16];
@@ -139,7 +140,7 @@ module cfr_tb_sink #(
         fail($sformatf("beat of antenna %0d changed or withdrawn while out_tready was low",
                        held_beat[67:64]));
     end
-    if (out_tvalid === 1'b1 && out_tready) take();
+    if (armed && out_tvalid === 1'b1 && out_tready) take();
     held = check_en && out_tvalid === 1'b1 && !out_tready;
     held_beat = {out_tlast, out_tid, out_tdata};
 
