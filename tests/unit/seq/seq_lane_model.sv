@@ -3,7 +3,9 @@
 // sample 0 with the frame's own last sample) but passes data through: output
 // n of a frame is its n-th input. A clipped frame also gives a residual
 // res(n) = (Q + 3, I - 5) of its output, clip_delay cycles later.
-module seq_lane_model (
+module seq_lane_model #(
+  parameter int ID = 0
+) (
   input clk,
   input rst,
   input en,
@@ -43,6 +45,9 @@ module seq_lane_model (
   initial begin
     void'($value$plusargs("engine_delay=%d", engine_delay));
     void'($value$plusargs("clip_delay=%d", clip_delay));
+    // lane 1 can be given its own depth, to see the lanes' streams collide
+    if (ID == 1)
+      void'($value$plusargs("engine_delay1=%d", engine_delay));
   end
 
   function automatic logic [31:0] residual(logic [31:0] x);

@@ -11,6 +11,7 @@ module seq_tb;
   always #0.339 clk = ~clk;
 
   string test = "basic";
+  int corrupt = -1;
   int bubble_pct = 0;
   int stall_pct = 0;
   int errors = 0;
@@ -145,7 +146,9 @@ module seq_tb;
   wire en = ~hold;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    seq_lane_model u_lane (
+    seq_lane_model #(
+      .ID(l)
+    ) u_lane (
       .clk(clk),
       .rst(rst),
       .en(en),
@@ -428,6 +431,9 @@ module seq_tb;
       automatic logic [63:0] want = 64'd0;
       if (out_q.size() != 0)
         want = {out_q[0].y[a][2 * t + 1], out_q[0].y[a][2 * t]};
+      // a deliberate miss, to see the check fail
+      if (out_count == corrupt)
+        want = ~want;
       if (out_q.size() == 0 || t > 255 || out_tdata != want || out_tlast != (t == 255)) begin
         if (errors < 10)
           $error("output antenna %0d beat %0d: %h last %0d, expected %h", a, t, out_tdata, out_tlast, want);
@@ -520,6 +526,7 @@ module seq_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("bubble=%d", bubble_pct));
     void'($value$plusargs("stall=%d", stall_pct));
+    void'($value$plusargs("corrupt=%d", corrupt));
     for (int a = 0; a < 16; a++)
       out_pos[a] = 0;
 
@@ -540,8 +547,6 @@ module seq_tb;
       report_slots();
       $display("read issue to lane queue %0d to %0d cycles", latency_min, latency_max);
       check(symbols_done == 2, "two symbols done");
-      if (test == "basic")
-        $display("FIGURE symbol_cycles %0d", symbol_length);
     end else if (test == "framing") begin
       // early tlast after the first iteration has started; the next packet is dropped whole
       make_grid(3);
