@@ -565,6 +565,15 @@ module cfr_tb;
     u_axi.delays = 1;
     for (int s = 0; s < symbols; s++) expect_symbol(s);
     run_symbols(0);
+    // the stability checks saw stalled beats and responses
+    if (u_sink.held_cycles < 1000)
+      fail($sformatf("stalls: only %0d cycles of a held output beat", u_sink.held_cycles));
+    if (u_axi.held_cycles < 5)
+      fail($sformatf("stalls: only %0d cycles of a held AXI4-Lite response", u_axi.held_cycles));
+    if (u_grid.bubbles < 1000 || u_coef.bubbles < 100)
+      fail($sformatf("stalls: only %0d grid and %0d coefficient bubbles", u_grid.bubbles, u_coef.bubbles));
+    $display("held output %0d cycles, held responses %0d cycles, bubbles %0d grid and %0d coefficient",
+             u_sink.held_cycles, u_axi.held_cycles, u_grid.bubbles, u_coef.bubbles);
   endtask
 
   task automatic test_idle();

@@ -38,6 +38,7 @@ module cfr_tb_axi (
   bit lock = 0;
   int tickets = 0;
   int serving = 0;
+  int held_cycles = 0;
   bit b_expected = 0;
   bit r_expected = 0;
 
@@ -309,6 +310,7 @@ module cfr_tb_axi (
     end
     b_pending = check_en && cfg_bvalid === 1'b1 && !cfg_bready;
     r_pending = check_en && cfg_rvalid === 1'b1 && !cfg_rready;
+    if (b_pending || r_pending) held_cycles++;
     b_held = cfg_bresp;
     r_held = {cfg_rresp, cfg_rdata};
   end

@@ -41,6 +41,7 @@ module cfr_tb_sink #(
   longint first_cycle [SLOTS];
   longint done_cycle [SLOTS];
   int     total = 0;
+  int     held_cycles = 0;
   int     stall_left = 0;
 
   bit          held = 0;
@@ -142,6 +143,7 @@ module cfr_tb_sink #(
     end
     if (armed && out_tvalid === 1'b1 && out_tready) take();
     held = check_en && out_tvalid === 1'b1 && !out_tready;
+    if (held) held_cycles++;
     held_beat = {out_tlast, out_tid, out_tdata};
 
     if (stall_left > 0) begin

@@ -30,6 +30,7 @@ module cfr_tb_source #(
   int     taken = 0;
   longint first_cycle = -1;
   longint last_cycle = -1;
+  int     bubbles = 0;
 
   initial begin
     tdata = '0;
@@ -79,6 +80,7 @@ module cfr_tb_source #(
         #(DRIVE_NS);
       end
       if (bubble > 0 && rand_below(100) < bubble) begin
+        bubbles++;
         tvalid = 1'b0;
         @(posedge clk);
         #(DRIVE_NS);
