@@ -393,7 +393,7 @@ module cfr_tb;
     end
   endtask
 
-  // rst_n alone; the caller clears streams_low before it issues clear_core_reset
+  // rst_n alone. The caller clears streams_low before it issues clear_core_reset.
   task automatic core_reset(input int low_cycles);
     @(posedge clk);
     #(half_ns / 2.0);
@@ -417,7 +417,7 @@ module cfr_tb;
     u_sink.check_en = 1;
   endtask
 
-  // rst_cfg_n alone; an access may start in the same time step as the release
+  // rst_cfg_n alone. An access may start in the same time step as the release.
   task automatic cfg_reset(input int low_cycles);
     @(posedge clk_cfg);
     #(half_ns / 2.0);
@@ -501,9 +501,9 @@ module cfr_tb;
     end
   endtask
 
-  // every planned symbol, each offered once the previous one is sent (spacing 0)
-  // or every spacing cycles; settings and set of the next symbol follow the
-  // last beat of the previous one, when that symbol has surely started
+  // Every planned symbol is offered once the previous one is sent (spacing 0)
+  // or every spacing cycles. The settings and set of the next symbol follow
+  // the last beat of the previous one, when that symbol has surely started.
   task automatic run_symbols(input int spacing);
     longint start;
     program_symbol(plan_symbol[0]);
@@ -661,8 +661,8 @@ module cfr_tb;
     expect_symbol(0);
     expect_symbol(1, 16'h0C00);
 
-    // single error on the input write of lane 0, antenna 0, tone 0: read by
-    // both iterations, then replaced by the second iteration's write-back
+    // single error on the input write of lane 0, antenna 0, tone 0, read by
+    // both iterations and then replaced by the second iteration's write-back
     reg_write(INJECT, inject_word(tone_word(0, 0), 0, 1, 6, 0, 0));
     command(ARM_INJECT);
     program_symbol(0);
@@ -698,7 +698,7 @@ module cfr_tb;
         if (value[15:0] != 2)
           fail($sformatf("secded: SEC_COUNT %0d at the second iteration, expected 2", value[15:0]));
         // write-back of antenna 6 (global 12 and 13), tone 10, an odd read
-        // cycle; arm it after antenna 1 is written back in both lanes
+        // cycle, armed once antenna 1 is written back in both lanes
         mark = cycle;
         while (cycle < mark + 3000) @(posedge clk);
         reg_write(INJECT, inject_word(tone_word(6, 10), 10 % 3, 3, 20, 0, 0));
@@ -718,7 +718,7 @@ module cfr_tb;
         reg_expect(STATUS, 0, SYMBOL_DONE | DED, "after clear_status");
 
         // double error in both lanes on the write-back of antenna 5 (global 10
-        // and 11); those two antennas go unchecked in symbol 1
+        // and 11), whose output goes unchecked in symbol 1
         while (sent < 2) @(posedge clk);
         repeat (200) @(posedge clk);
         reg_write(IRQ_ENABLE, 0);
@@ -864,7 +864,7 @@ module cfr_tb;
     expect_symbol(0);
     expect_symbol(1);
 
-    // a corrected error counts 2 in lane 0 before the reset; every toggle at 1
+    // a corrected error counts 2 in lane 0 before the reset, and every toggle ends at 1
     reg_write(INJECT, inject_word(tone_word(0, 0), 0, 1, 9, 0, 0));
     command(CLEAR_STATUS | ARM_INJECT);
     program_symbol(0);
@@ -965,7 +965,7 @@ module cfr_tb;
     check_settings("after the pattern writes");
     check_irq(0, "enables set, no status");
 
-    // read-only registers ignore writes; COMMAND reads 0
+    // read-only registers and COMMAND
     reg_write(INJECT, 0);
     for (int i = 0; i < 23; i++) begin
       logic [11:0] addr;

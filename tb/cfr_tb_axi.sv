@@ -24,8 +24,8 @@ module cfr_tb_axi (
   output int          lines
 );
 
-  // inputs change this long after the sampling edge; the simulator turns
-  // non-blocking assignments in tasks into blocking ones, so none are used
+  // Inputs change this long after the sampling edge. The simulator turns
+  // non-blocking assignments in tasks into blocking ones, so none are used.
   localparam real DRIVE_NS = 0.05;
   localparam int  TIMEOUT = 4000;
 
@@ -71,8 +71,8 @@ module cfr_tb_axi (
     end
   endfunction
 
-  // first come, first served, so that a polling loop starves no one;
-  // align 0 presents the request at once instead of after the next edge
+  // First come, first served, so that a polling loop starves no one. With
+  // align 0 the request is presented at once instead of after the next edge.
   task automatic acquire(input bit align);
     int mine;
     mine = tickets;

@@ -22,8 +22,8 @@ module cfr_tb_sink #(
 
   logic [63:0] expected [0:SYMBOLS*SYMBOL_BEATS-1];
 
-  // output symbol k carries case symbol order[k]; antennas in skip[k] are
-  // counted but not compared
+  // output symbol k carries case symbol order[k], and antennas in skip[k]
+  // are counted but not compared
   int          order [SLOTS];
   logic [15:0] skip [SLOTS];
   int          planned = 0;
@@ -93,7 +93,7 @@ module cfr_tb_sink #(
     planned++;
   endfunction
 
-  // the symbol in progress is abandoned, later beats belong to symbol k
+  // the symbol in progress is abandoned and later beats belong to symbol k
   function automatic void restart(int k);
     for (int a = 0; a < 16; a++) antenna_beats[a] = k * BEATS;
   endfunction
