@@ -305,6 +305,10 @@ module cfr_tb;
     endcase
   endfunction
 
+  function automatic int word_index(logic [11:0] addr);
+    return int'(addr[6:2]);
+  endfunction
+
   function automatic void shadow_reset();
     for (int i = 0; i < 24; i++) shadow[i] = reset_value(12'(4 * i)) & rw_mask(12'(4 * i));
   endfunction
@@ -347,9 +351,8 @@ module cfr_tb;
     end
   endtask
 
-  task automatic check_counters(input logic [15:0] sec, input logic [15:0] ded,
-                                input logic [15:0] grid_discard, input logic [15:0] coef_discard,
-                                input string what);
+  task automatic check_counters(input int sec, input int ded, input int grid_discard,
+                                input int coef_discard, input string what);
     reg_expect(SEC_COUNT, 32'(sec), 32'hFFFF, {what, ", SEC_COUNT"});
     reg_expect(DED_COUNT, 32'(ded), 32'hFFFF, {what, ", DED_COUNT"});
     reg_expect(GRID_DISCARD, 32'(grid_discard), 32'hFFFF, {what, ", GRID_DISCARD"});
@@ -891,7 +894,7 @@ module cfr_tb;
     if (!u_axi.lock) fail("reset_cfg: no write in progress at the reset");
     cfg_reset(8);
     u_axi.write_read(USER_PREF + 12'd24, 32'hA5C3_0F96, ID, value, 0);
-    shadow[(USER_PREF + 12'd24) >> 2] = 32'hA5C3_0F96;
+    shadow[word_index(USER_PREF + 12'd24)] = 32'hA5C3_0F96;
     if (value !== ID_VALUE) fail($sformatf("reset_cfg: ID read in the first cycle %08h", value));
     check_settings("after rst_cfg_n");
 
@@ -986,12 +989,12 @@ module cfr_tb;
 
     // write and read in one cycle
     u_axi.write_read(USER_PREF + 12'd8, 32'h0BAD_F00D, USER_PREF + 12'd16, value);
-    shadow[(USER_PREF + 12'd8) >> 2] = 32'h0BAD_F00D;
-    if (value !== shadow[(USER_PREF + 12'd16) >> 2])
+    shadow[word_index(USER_PREF + 12'd8)] = 32'h0BAD_F00D;
+    if (value !== shadow[word_index(USER_PREF + 12'd16)])
       fail($sformatf("same-cycle read of USER_PREF[2]: %08h", value));
-    other = shadow[(USER_PREF + 12'd16) >> 2];
+    other = shadow[word_index(USER_PREF + 12'd16)];
     u_axi.write_read(USER_PREF + 12'd16, 32'h600D_CAFE, USER_PREF + 12'd16, value);
-    shadow[(USER_PREF + 12'd16) >> 2] = 32'h600D_CAFE;
+    shadow[word_index(USER_PREF + 12'd16)] = 32'h600D_CAFE;
     if (value !== other && value !== 32'h600D_CAFE)
       fail($sformatf("same-cycle read of the register being written: %08h", value));
     check_settings("after same-cycle accesses");

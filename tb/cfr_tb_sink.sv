@@ -109,7 +109,7 @@ module cfr_tb_sink #(
     int k;
     int t;
     logic [63:0] want;
-    a = out_tid;
+    a = int'(out_tid);
     k = antenna_beats[a] / BEATS;
     t = antenna_beats[a] % BEATS;
     total++;
