@@ -61,7 +61,7 @@ module cfr_grid_seq #(
   input budget_done,
   output reg hold
 );
-  localparam FIFO_STORE = 8;
+  localparam FIFO_STORE = 4;
 
   wire en = ~hold;
 
@@ -125,8 +125,8 @@ module cfr_grid_seq #(
   wire [1:0] e_local1;
   wire [10:0] e_addr0;
   wire [10:0] e_addr1;
-  wire [38:0] e_data0;
-  wire [38:0] e_data1;
+  wire [31:0] e_data0;
+  wire [31:0] e_data1;
   wire [1:0] e_go;
   wire first_beat;
   wire dropped;
@@ -168,47 +168,41 @@ module cfr_grid_seq #(
   wire [233:0] words;
   wire [LANES-1:0] rd_group;
   wire [LANES-1:0] rd_x_valid;
-  wire [2*LANES-1:0] rd_x_local;
+  wire [3*LANES-1:0] rd_x_local;
   wire [11*LANES-1:0] rd_x_addr;
   wire [LANES-1:0] rd_d_valid;
-  wire [2*LANES-1:0] rd_d_local;
+  wire [3*LANES-1:0] rd_d_local;
   wire [11*LANES-1:0] rd_d_addr;
   wire [LANES-1:0] wb_valid;
   wire [LANES-1:0] wb_group;
   wire [2*LANES-1:0] wb_local;
   wire [11*LANES-1:0] wb_addr;
-  wire [39*LANES-1:0] wb_word;
+  wire [32*LANES-1:0] wb_word;
   wire [LANES-1:0] wb_next_valid;
   wire [LANES-1:0] wb_next_group;
-  wire [2*LANES-1:0] wb_next_local;
+  wire [3*LANES-1:0] wb_next_local;
   wire [2*LANES-1:0] lane_sec;
   wire [2*LANES-1:0] lane_ded;
   wire [LANES-1:0] res_push;
   wire [LANES-1:0] res_group;
   wire [2*LANES-1:0] res_local;
   wire [11*LANES-1:0] res_addr;
-  wire [39*LANES-1:0] res_word;
-  wire [LANES-1:0] res_next_valid;
-  wire [LANES-1:0] res_next_group;
-  wire [2*LANES-1:0] res_next_local;
+  wire [32*LANES-1:0] res_word;
+  wire [2*LANES-1:0] res_next_group;
+  wire [3*LANES-1:0] res_next_local;
   wire [LANES-1:0] dw_push;
   wire [LANES-1:0] dw_group;
   wire [2*LANES-1:0] dw_local;
   wire [11*LANES-1:0] dw_addr;
-  wire [39*LANES-1:0] dw_word;
-  wire [LANES-1:0] dw_next_valid;
-  wire [LANES-1:0] dw_next_group;
-  wire [2*LANES-1:0] dw_next_local;
-  wire [LANES-1:0] da_valid;
-  wire [32*LANES-1:0] da_data;
-  wire [9*LANES-1:0] da_tone;
-  wire [4*LANES-1:0] da_antenna;
-  wire [LANES-1:0] da_iter;
+  wire [32*LANES-1:0] dw_word;
+  wire [2*LANES-1:0] dw_next_group;
+  wire [3*LANES-1:0] dw_next_local;
+  wire [9*LANES-1:0] dw_tone;
+  wire [4*LANES-1:0] dw_antenna;
+  wire [LANES-1:0] dw_iter;
   wire [LANES-1:0] window;
   wire [4*LANES-1:0] window_ant;
   wire [LANES-1:0] fin_valid;
-  wire [9*LANES-1:0] fin_index;
-  wire [32*LANES-1:0] fin_data;
   wire [4*LANES-1:0] fin_antenna;
 
   genvar l;
@@ -234,10 +228,10 @@ module cfr_grid_seq #(
         .scale_data(scale_data[4 * l +: 4]),
         .rd_group(rd_group[l]),
         .rd_x_valid(rd_x_valid[l]),
-        .rd_x_local(rd_x_local[2 * l +: 2]),
+        .rd_x_local(rd_x_local[3 * l +: 3]),
         .rd_x_addr(rd_x_addr[11 * l +: 11]),
         .rd_d_valid(rd_d_valid[l]),
-        .rd_d_local(rd_d_local[2 * l +: 2]),
+        .rd_d_local(rd_d_local[3 * l +: 3]),
         .rd_d_addr(rd_d_addr[11 * l +: 11]),
         .words(words),
         .in_valid(lane_in_valid[l]),
@@ -248,10 +242,10 @@ module cfr_grid_seq #(
         .wb_group(wb_group[l]),
         .wb_local(wb_local[2 * l +: 2]),
         .wb_addr(wb_addr[11 * l +: 11]),
-        .wb_data(wb_word[39 * l +: 39]),
+        .wb_data(wb_word[32 * l +: 32]),
         .wb_next_valid(wb_next_valid[l]),
         .wb_next_group(wb_next_group[l]),
-        .wb_next_local(wb_next_local[2 * l +: 2]),
+        .wb_next_local(wb_next_local[3 * l +: 3]),
         .sec(lane_sec[2 * l +: 2]),
         .ded(lane_ded[2 * l +: 2])
       );
@@ -279,28 +273,22 @@ module cfr_grid_seq #(
         .res_group(res_group[l]),
         .res_local(res_local[2 * l +: 2]),
         .res_addr(res_addr[11 * l +: 11]),
-        .res_word(res_word[39 * l +: 39]),
-        .res_next_valid(res_next_valid[l]),
-        .res_next_group(res_next_group[l]),
-        .res_next_local(res_next_local[2 * l +: 2]),
+        .res_word(res_word[32 * l +: 32]),
+        .res_next_group(res_next_group[2 * l +: 2]),
+        .res_next_local(res_next_local[3 * l +: 3]),
         .dist_push(dw_push[l]),
         .dist_group(dw_group[l]),
         .dist_local(dw_local[2 * l +: 2]),
         .dist_addr(dw_addr[11 * l +: 11]),
-        .dist_word(dw_word[39 * l +: 39]),
-        .dist_next_valid(dw_next_valid[l]),
-        .dist_next_group(dw_next_group[l]),
-        .dist_next_local(dw_next_local[2 * l +: 2]),
-        .da_valid(da_valid[l]),
-        .da_data(da_data[32 * l +: 32]),
-        .da_tone(da_tone[9 * l +: 9]),
-        .da_antenna(da_antenna[4 * l +: 4]),
-        .da_iter(da_iter[l]),
+        .dist_word(dw_word[32 * l +: 32]),
+        .dist_next_group(dw_next_group[2 * l +: 2]),
+        .dist_next_local(dw_next_local[3 * l +: 3]),
+        .dist_tone(dw_tone[9 * l +: 9]),
+        .dist_antenna(dw_antenna[4 * l +: 4]),
+        .dist_iter(dw_iter[l]),
         .window(window[l]),
         .window_antenna(window_ant[4 * l +: 4]),
         .fin_valid(fin_valid[l]),
-        .fin_index(fin_index[9 * l +: 9]),
-        .fin_data(fin_data[32 * l +: 32]),
         .fin_antenna(fin_antenna[4 * l +: 4])
       );
     end
@@ -357,8 +345,8 @@ module cfr_grid_seq #(
       localparam R = m % 3;
       localparam S = (LANES == 2) ? G : 0;
 
-      wire x_hit = rd_x_valid[S] & (rd_group[S] == G) & (rd_x_local[2 * S +: 2] == R);
-      wire d_hit = rd_d_valid[S] & (rd_group[S] == G) & (rd_d_local[2 * S +: 2] == R);
+      wire x_hit = rd_x_valid[S] & (rd_group[S] == G) & rd_x_local[3 * S + R];
+      wire d_hit = rd_d_valid[S] & (rd_group[S] == G) & rd_d_local[3 * S + R];
       wire [10:0] rd_addr = x_hit ? rd_x_addr[11 * S +: 11] : rd_d_addr[11 * S +: 11];
 
       wire [2:0] push;
@@ -366,14 +354,15 @@ module cfr_grid_seq #(
       assign push[1] = dw_push[S] & en & (dw_group[S] == G) & (dw_local[2 * S +: 2] == R);
       assign push[2] = wb_valid[S] & en & (wb_group[S] == G) & (wb_local[2 * S +: 2] == R);
 
+      // writes that may arrive in the next cycle
       wire [2:0] next;
-      assign next[0] = res_next_valid[S] & (res_next_group[S] == G) & (res_next_local[2 * S +: 2] == R);
-      assign next[1] = dw_next_valid[S] & (dw_next_group[S] == G) & (dw_next_local[2 * S +: 2] == R);
-      assign next[2] = wb_next_valid[S] & (wb_next_group[S] == G) & (wb_next_local[2 * S +: 2] == R);
+      assign next[0] = res_next_local[3 * S + R] & res_next_group[2 * S + G];
+      assign next[1] = dw_next_local[3 * S + R] & dw_next_group[2 * S + G];
+      assign next[2] = wb_next_valid[S] & (wb_next_group[S] == G) & wb_next_local[3 * S + R];
 
       wire head_valid;
       wire [10:0] head_addr;
-      wire [38:0] head_data;
+      wire [31:0] head_data;
       wire pop;
       wire [2:0] count;
 
@@ -382,7 +371,7 @@ module cfr_grid_seq #(
         .rst(rst),
         .push(push),
         .push_addr({wb_addr[11 * S +: 11], dw_addr[11 * S +: 11], res_addr[11 * S +: 11]}),
-        .push_data({wb_word[39 * S +: 39], dw_word[39 * S +: 39], res_word[39 * S +: 39]}),
+        .push_data({wb_word[32 * S +: 32], dw_word[32 * S +: 32], res_word[32 * S +: 32]}),
         .pop(pop),
         .head_valid(head_valid),
         .head_addr(head_addr),
@@ -448,8 +437,8 @@ module cfr_grid_seq #(
     .rst(rst),
     .en(en),
     .fin_valid(fin_valid),
-    .fin_index(fin_index),
-    .fin_data(fin_data),
+    .fin_index(lane_out_index),
+    .fin_data(lane_out_data),
     .fin_antenna(fin_antenna),
     .push(out_push),
     .push_data(out_beat)
@@ -470,7 +459,7 @@ module cfr_grid_seq #(
     .count(fifo_count)
   );
 
-  wire fifo_danger = fifo_count + {4'd0, out_push} > FIFO_STORE;
+  wire fifo_danger = fifo_count + {4'd0, out_push} >= FIFO_STORE;
 
   // hold for the next cycle
   always @(posedge clk) begin
@@ -480,30 +469,25 @@ module cfr_grid_seq #(
       hold <= (|danger) | fifo_danger | wait_next;
   end
 
-  // distortion stream and windows
-  wire pick = (LANES == 2) & da_valid[LANES - 1];
+  // distortion stream and windows; the lanes' samples never meet
+  wire pick = (LANES == 2) & dw_push[LANES - 1];
 
-  always @(posedge clk) begin
-    if (rst) begin
-      dist_valid <= 1'b0;
-      window_start <= 1'b0;
-    end else begin
-      if (en)
-        dist_valid <= |da_valid;
-      window_start <= |window;
-    end
+  always @* begin
+    dist_valid = |dw_push;
+    dist_data = dw_word[32 * pick +: 32];
+    dist_tone = dw_tone[9 * pick +: 9];
+    dist_antenna = dw_antenna[4 * pick +: 4];
+    dist_lane = pick;
+    dist_first = dw_antenna[4 * pick +: 4] == 4'd0;
+    dist_last = dw_antenna[4 * pick +: 4] == 4'd15;
+    dist_iter = dw_iter[pick];
   end
 
   always @(posedge clk) begin
-    if (en) begin
-      dist_data <= da_data[32 * pick +: 32];
-      dist_tone <= da_tone[9 * pick +: 9];
-      dist_antenna <= da_antenna[4 * pick +: 4];
-      dist_lane <= pick;
-      dist_first <= da_antenna[4 * pick +: 4] == 4'd0;
-      dist_last <= da_antenna[4 * pick +: 4] == 4'd15;
-      dist_iter <= da_iter[pick];
-    end
+    if (rst)
+      window_start <= 1'b0;
+    else
+      window_start <= |window;
     window_lane <= (LANES == 2) & window[LANES - 1];
     window_antenna <= window_ant[4 * ((LANES == 2) & window[LANES - 1]) +: 4];
   end
@@ -519,8 +503,8 @@ module cfr_grid_seq #(
     sec_sum = {1'b0, sec_left};
     ded_sum = {1'b0, ded_left};
     for (k = 0; k < LANES; k = k + 1) begin
-      sec_sum = sec_sum + {2'b00, lane_sec[2 * k +: 2]};
-      ded_sum = ded_sum + {2'b00, lane_ded[2 * k +: 2]};
+      sec_sum = sec_sum + {3'b000, lane_sec[2 * k]} + {3'b000, lane_sec[2 * k + 1]};
+      ded_sum = ded_sum + {3'b000, lane_ded[2 * k]} + {3'b000, lane_ded[2 * k + 1]};
     end
   end
 
@@ -547,7 +531,8 @@ module cfr_grid_seq #(
   reg [15:0] out_cycles;
   reg [11:0] beats;
 
-  wire last_beat = out_tvalid & out_tready & (beats == 12'd4095);
+  reg moved;
+  reg last_beat;
   wire [15:0] wait_inc = (wait_cycles == 16'hffff) ? wait_cycles : wait_cycles + 16'd1;
   wire [15:0] run_inc = (run_cycles == 16'hffff) ? run_cycles : run_cycles + 16'd1;
   wire [15:0] out_inc = (out_cycles == 16'hffff) ? out_cycles : out_cycles + 16'd1;
@@ -559,15 +544,21 @@ module cfr_grid_seq #(
       wait_active <= 1'b0;
       run_active <= 1'b0;
       out_active <= 1'b0;
+      moved <= 1'b0;
+      last_beat <= 1'b0;
       beats <= 12'd0;
       symbol_done <= 1'b0;
       symbol_cycles <= 16'd0;
     end else begin
+      // the beat is registered first, so that out_tready meets only a few
+      // gates; symbol_done follows once symbol_cycles holds the new length
+      moved <= out_tvalid & out_tready;
+      last_beat <= moved & (beats == 12'd4095);
       symbol_done <= last_beat;
-      if (out_tvalid & out_tready)
+      if (moved)
         beats <= beats + 12'd1;
       if (last_beat)
-        symbol_cycles <= out_active ? out_inc : run_inc;
+        symbol_cycles <= out_active ? out_cycles : run_cycles;
 
       if (first_beat)
         wait_active <= 1'b1;
@@ -622,7 +613,7 @@ module cfr_grid_seq #(
 
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(LANES == 2 && da_valid[0] && da_valid[LANES - 1]))
+      assert (!(LANES == 2 && dw_push[0] && dw_push[LANES - 1]))
         else $error("both lanes presented a distortion sample in one cycle");
       for (c = 0; c < 6; c = c + 1) begin
         if (ram_ce[c] && ram_addr[11 * c +: 11] >= 11'd1536 && !symbol_start) begin

@@ -1,5 +1,5 @@
 module cfr_out_fifo #(
-  parameter STORE = 8
+  parameter STORE = 4
 ) (
   input clk,
   input rst,
@@ -14,50 +14,45 @@ module cfr_out_fifo #(
 );
   localparam SBITS = (STORE > 8) ? 4 : (STORE > 4) ? 3 : 2;
 
-  // the head sits in the output registers, the rest in the store
+  // pushes always enter the store, so that out_tready reaches only the head
   reg [68:0] store [0:STORE-1];
-  reg [SBITS-1:0] wp;
-  reg [SBITS-1:0] rp;
-  reg [SBITS:0] stored;
+  reg [SBITS:0] wp;
+  reg [SBITS:0] rp;
+  wire [SBITS:0] stored = wp - rp;
 
-  wire pop = out_tvalid & out_tready;
-  wire load = ~out_tvalid | pop;
-  wire from_store = load & (stored != 0);
-  wire store_push = push & ~(load & (stored == 0));
-  wire [68:0] next = (stored != 0) ? store[rp] : push_data;
+  wire load = ~out_tvalid | out_tready;
+  wire take = load & (stored != 0);
 
-  assign count = {4'd0, out_tvalid} + stored;
+  assign count = {{4 - SBITS{1'b0}}, stored};
 
   always @(posedge clk) begin
-    if (store_push)
-      store[wp] <= push_data;
-    if (load) begin
-      out_tdata <= next[63:0];
-      out_tid <= next[67:64];
-      out_tlast <= next[68];
+    if (push)
+      store[wp[SBITS-1:0]] <= push_data;
+    if (take) begin
+      out_tdata <= store[rp[SBITS-1:0]][63:0];
+      out_tid <= store[rp[SBITS-1:0]][67:64];
+      out_tlast <= store[rp[SBITS-1:0]][68];
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
-      wp <= {SBITS{1'b0}};
-      rp <= {SBITS{1'b0}};
-      stored <= {SBITS + 1{1'b0}};
+      wp <= {SBITS + 1{1'b0}};
+      rp <= {SBITS + 1{1'b0}};
     end else begin
       if (load)
-        out_tvalid <= (stored != 0) | push;
-      if (store_push)
+        out_tvalid <= stored != 0;
+      if (push)
         wp <= wp + 1'b1;
-      if (from_store)
+      if (take)
         rp <= rp + 1'b1;
-      stored <= stored + {{SBITS{1'b0}}, store_push} - {{SBITS{1'b0}}, from_store};
     end
   end
 
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(store_push && stored == STORE && !from_store))
+      assert (!(push && stored == STORE && !take))
         else $error("output fifo overflow");
     end
   end

@@ -12,46 +12,58 @@ module cfr_out_merge #(
   output [68:0] push_data
 );
   reg [31:0] half [0:LANES-1];
-  reg [68:0] beat [0:LANES-1];
-  reg [LANES-1:0] full;
+  reg [68:0] waiting;
+  reg full;
 
-  // lane 0 first; a lane completes a beat at most every second cycle
-  wire pick = (LANES == 2) & ~full[0];
-  assign push = en & (|full);
-  assign push_data = beat[pick];
+  wire [LANES-1:0] odd;
+  wire [LANES-1:0] complete;
+  wire [68:0] beat [0:LANES-1];
 
-  integer l;
+  genvar l;
 
-  always @(posedge clk) begin
-    for (l = 0; l < LANES; l = l + 1) begin
-      if (en & fin_valid[l]) begin
-        if (!fin_index[9 * l])
+  generate
+    for (l = 0; l < LANES; l = l + 1) begin : g_pair
+      assign odd[l] = fin_index[9 * l];
+      assign complete[l] = en & fin_valid[l] & odd[l];
+      assign beat[l] = {fin_index[9 * l +: 9] == 9'd511, fin_antenna[4 * l +: 4], fin_data[32 * l +: 32], half[l]};
+
+      always @(posedge clk) begin
+        if (en & fin_valid[l] & ~odd[l])
           half[l] <= fin_data[32 * l +: 32];
-        else
-          beat[l] <= {fin_index[9 * l +: 9] == 9'd511, fin_antenna[4 * l +: 4], fin_data[32 * l +: 32], half[l]};
       end
     end
-  end
+  endgenerate
 
-  always @(posedge clk) begin
-    if (rst) begin
-      full <= {LANES{1'b0}};
-    end else if (en) begin
-      for (l = 0; l < LANES; l = l + 1) begin
-        if (fin_valid[l] & fin_index[9 * l])
-          full[l] <= 1'b1;
-        else if (pick == l)
-          full[l] <= 1'b0;
-      end
-    end
-  end
+  // lane 0 goes straight in; lane 1 waits a cycle whenever lane 0 is writing,
+  // and a lane completes a beat at most every second cycle
+  assign push = complete[0] | (en & full);
+  assign push_data = complete[0] ? beat[0] : waiting;
 
-  always @(posedge clk) begin
-    if (!rst) begin
-      for (l = 0; l < LANES; l = l + 1) begin
-        assert (!(en && fin_valid[l] && fin_index[9 * l] && full[l] && pick != l))
-          else $error("output beat overwritten before it was queued");
+  generate
+    if (LANES == 2) begin : g_two
+      always @(posedge clk) begin
+        if (complete[1])
+          waiting <= beat[1];
+      end
+
+      always @(posedge clk) begin
+        if (rst)
+          full <= 1'b0;
+        else if (en)
+          full <= complete[1] | (full & complete[0]);
+      end
+
+      always @(posedge clk) begin
+        if (!rst) begin
+          assert (!(complete[1] && full && complete[0]))
+            else $error("output beat of lane 1 overwritten before it was queued");
+        end
+      end
+    end else begin : g_one
+      always @(posedge clk) begin
+        waiting <= 69'd0;
+        full <= 1'b0;
       end
     end
-  end
+  endgenerate
 endmodule

@@ -22,8 +22,8 @@ module cfr_secded_fix (
     fixed = data ^ hit;
   end
 
-  wire check_bit = (syndrome != 7'd0) && ((syndrome & (syndrome - 7'd1)) == 7'd0);
-
-  assign sec = (|hit) | check_bit;
-  assign ded = (syndrome != 7'd0) & ~sec;
+  // every column has odd weight: an odd syndrome is one flipped bit, data or
+  // check, and a nonzero even one is two
+  assign sec = ^syndrome;
+  assign ded = (|syndrome) & ~(^syndrome);
 endmodule

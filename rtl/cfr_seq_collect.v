@@ -21,29 +21,23 @@ module cfr_seq_collect #(
   output reg res_group,
   output reg [1:0] res_local,
   output reg [10:0] res_addr,
-  output reg [38:0] res_word,
-  output res_next_valid,
-  output res_next_group,
-  output [1:0] res_next_local,
+  output reg [31:0] res_word,
+  output [1:0] res_next_group,
+  output [2:0] res_next_local,
   output reg dist_push,
   output reg dist_group,
   output reg [1:0] dist_local,
   output reg [10:0] dist_addr,
-  output reg [38:0] dist_word,
-  output dist_next_valid,
-  output dist_next_group,
-  output [1:0] dist_next_local,
-  output reg da_valid,
-  output reg [31:0] da_data,
-  output reg [8:0] da_tone,
-  output reg [3:0] da_antenna,
-  output reg da_iter,
+  output reg [31:0] dist_word,
+  output [1:0] dist_next_group,
+  output [2:0] dist_next_local,
+  output reg [8:0] dist_tone,
+  output reg [3:0] dist_antenna,
+  output reg dist_iter,
   output reg window,
   output reg [3:0] window_antenna,
-  output reg fin_valid,
-  output reg [8:0] fin_index,
-  output reg [31:0] fin_data,
-  output reg [3:0] fin_antenna
+  output fin_valid,
+  output [3:0] fin_antenna
 );
   localparam INV = 2'd1;
   localparam FWD = 2'd2;
@@ -74,25 +68,30 @@ module cfr_seq_collect #(
   wire [6:0] o_new = {push_use, rec_iter[0], rec_antenna};
   wire o_take = en & out_valid & (out_index == 9'd0);
   wire o_pop = o_take & (oq_count != 2'd0);
-  wire [6:0] o_head = (oq_count != 2'd0) ? oq0 : 7'd0;
+  wire [6:0] o_head = oq0;
   wire [6:0] o_rec = (out_index == 9'd0) ? o_head : o_cur;
 
   wire r_push = rec_push & push_res[2];
   wire r_take = en & res_valid & (res_index == 9'd0);
   wire r_pop = r_take & (rq_count != 2'd0);
-  wire [2:0] r_head = (rq_count != 2'd0) ? rq0 : 3'd0;
+  wire [2:0] r_head = rq0;
   wire [2:0] r_rec = (res_index == 9'd0) ? r_head : r_cur;
 
+  // an empty queue shows a DROP record at its head
   always @(posedge clk) begin
-    if (o_pop)
-      oq0 <= (rec_push && oq_count == 2'd1) ? o_new : oq1;
+    if (rst | abort)
+      oq0 <= 7'd0;
+    else if (o_pop)
+      oq0 <= (oq_count == 2'd2) ? oq1 : rec_push ? o_new : 7'd0;
     else if (rec_push && oq_count == 2'd0)
       oq0 <= o_new;
     if (rec_push && (o_pop ? oq_count == 2'd2 : oq_count == 2'd1))
       oq1 <= o_new;
 
-    if (r_pop)
-      rq0 <= (r_push && rq_count == 2'd1) ? push_res : rq1;
+    if (rst | abort)
+      rq0 <= 3'd0;
+    else if (r_pop)
+      rq0 <= (rq_count == 2'd2) ? rq1 : r_push ? push_res : 3'd0;
     else if (r_push && rq_count == 2'd0)
       rq0 <= push_res;
     if (r_push && (r_pop ? rq_count == 2'd2 : rq_count == 2'd1))
@@ -118,122 +117,97 @@ module cfr_seq_collect #(
   // distortion: in-band bins in natural order, tone k at word (k + 1) / 3 mod 96
   wire in_band = (out_index < 9'd144) | (out_index >= 9'd368);
   wire dist_take = en & out_valid & (o_rec[6:5] == DIST) & in_band;
+  // word of tone 0 in the distortion grid of an antenna, 768 + 96 * (antenna / 2)
+  function [10:0] dist_base;
+    input [2:0] local_antenna;
+    begin
+      dist_base = 11'd768 + {1'b0, local_antenna, 7'd0} - {3'b000, local_antenna, 5'd0};
+    end
+  endfunction
+
+  reg [10:0] cur_base;
   reg [6:0] third;
-  reg [1:0] place;
-  wire [9:0] grid_base = {o_rec[3:1], 6'd0} + {1'b0, o_rec[3:1], 5'd0};
-  reg [10:0] da_base;
-  reg da_group;
+  wire wrap = dist_local == 2'd2;
 
   always @(posedge clk) begin
+    if (o_take)
+      cur_base <= dist_base(o_head[3:1]);
+    // the data follow every sample and count only with dist_push
+    if (en) begin
+      dist_word <= out_data;
+      dist_tone <= out_index + 9'd144;
+      dist_antenna <= o_rec[3:0];
+      dist_iter <= o_rec[4];
+    end
     if (dist_take) begin
-      da_data <= out_data;
-      da_tone <= out_index + 9'd144;
-      da_antenna <= o_rec[3:0];
-      da_iter <= o_rec[4];
-      da_group <= o_rec[0];
-      da_base <= {1'b0, grid_base} + 11'd768;
+      dist_group <= o_rec[0];
       if (out_index == 9'd0) begin
         third <= 7'd48;
-        place <= 2'd1;
+        dist_local <= 2'd1;
+        dist_addr <= dist_base(o_head[3:1]) + 11'd48;
       end else if (out_index == 9'd368) begin
         third <= 7'd0;
-        place <= 2'd1;
-      end else if (place == 2'd2) begin
-        third <= (third == 7'd95) ? 7'd0 : third + 7'd1;
-        place <= 2'd0;
+        dist_local <= 2'd1;
+        dist_addr <= cur_base;
       end else begin
-        place <= place + 2'd1;
+        third <= (wrap & (third == 7'd95)) ? 7'd0 : third + {6'd0, wrap};
+        dist_local <= wrap ? 2'd0 : dist_local + 2'd1;
+        dist_addr <= (wrap & (third == 7'd95)) ? cur_base : dist_addr + {10'd0, wrap};
       end
-    end
-    if (en) begin
-      window_antenna <= o_rec[3:0];
-      dist_group <= da_group;
-      dist_local <= place;
-      dist_addr <= da_base + {4'd0, third};
     end
   end
 
-  wire [38:0] dist_encoded;
-  wire [38:0] res_encoded;
-
-  cfr_secded_enc u_enc_dist (
-    .data(da_data),
-    .word(dist_encoded)
-  );
-
   // residual: time index n at word 1536 + 171 b + n / 3
-  reg ra_valid;
-  reg [31:0] ra_data;
-  reg ra_group;
-  reg [1:0] ra_place;
-  reg [10:0] ra_addr;
   wire res_take = en & res_valid & r_rec[2];
 
   always @(posedge clk) begin
+    if (en)
+      res_word <= res_data;
     if (res_take) begin
-      ra_data <= res_data;
-      ra_group <= r_rec[1];
+      res_group <= r_rec[1];
       if (res_index == 9'd0) begin
-        ra_place <= 2'd0;
-        ra_addr <= r_rec[0] ? 11'd1707 : 11'd1536;
+        res_local <= 2'd0;
+        res_addr <= r_rec[0] ? 11'd1707 : 11'd1536;
       end else begin
-        ra_place <= (ra_place == 2'd2) ? 2'd0 : ra_place + 2'd1;
-        ra_addr <= ra_addr + {10'd0, ra_place == 2'd2};
+        res_local <= (res_local == 2'd2) ? 2'd0 : res_local + 2'd1;
+        res_addr <= res_addr + {10'd0, res_local == 2'd2};
       end
-    end
-    if (en) begin
-      res_group <= ra_group;
-      res_local <= ra_place;
-      res_addr <= ra_addr;
-    end
-  end
-
-  cfr_secded_enc u_enc_res (
-    .data(ra_data),
-    .word(res_encoded)
-  );
-
-  always @(posedge clk) begin
-    if (en) begin
-      dist_word <= dist_encoded;
-      res_word <= res_encoded;
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      da_valid <= 1'b0;
-      ra_valid <= 1'b0;
       dist_push <= 1'b0;
       res_push <= 1'b0;
       window <= 1'b0;
-      fin_valid <= 1'b0;
     end else begin
       window <= o_take & (o_head[6:5] == DIST);
       if (en) begin
-        da_valid <= dist_take;
-        ra_valid <= res_take;
-        dist_push <= da_valid;
-        res_push <= ra_valid;
-        fin_valid <= out_valid & (o_rec[6:5] == OUT);
+        dist_push <= dist_take;
+        res_push <= res_take;
       end
     end
+    if (en)
+      window_antenna <= o_rec[3:0];
   end
 
-  always @(posedge clk) begin
-    if (en) begin
-      fin_index <= out_index;
-      fin_data <= out_data;
-      fin_antenna <= o_rec[3:0];
-    end
-  end
+  assign fin_valid = out_valid & (o_rec[6:5] == OUT);
+  assign fin_antenna = o_rec[3:0];
 
-  assign dist_next_valid = en ? da_valid : dist_push;
-  assign dist_next_group = en ? da_group : dist_group;
-  assign dist_next_local = en ? place : dist_local;
-  assign res_next_valid = en ? ra_valid : res_push;
-  assign res_next_group = en ? ra_group : res_group;
-  assign res_next_local = en ? ra_place : res_local;
+  // macro of the write that the lane's present output makes in the next cycle
+  wire [2:0] res_step = (res_local == 2'd0) ? 3'b010 : (res_local == 2'd1) ? 3'b100 : 3'b001;
+  wire [2:0] dist_step = (dist_local == 2'd0) ? 3'b010 : (dist_local == 2'd1) ? 3'b100 : 3'b001;
+  wire [2:0] res_target = (res_index == 9'd0) ? 3'b001 : res_step;
+  wire [2:0] dist_target = ((out_index == 9'd0) | (out_index == 9'd368)) ? 3'b010 : dist_step;
+  wire res_coming = res_valid & r_rec[2];
+  wire dist_coming = out_valid & (o_rec[6:5] == DIST) & in_band;
+
+  assign res_next_local = en ? (res_coming ? res_target : 3'b000) :
+                               (res_push ? (3'b001 << res_local) : 3'b000);
+  assign dist_next_local = en ? (dist_coming ? dist_target : 3'b000) :
+                                (dist_push ? (3'b001 << dist_local) : 3'b000);
+  assign res_next_group = en ? (r_rec[1] ? 2'b10 : 2'b01) : (res_group ? 2'b10 : 2'b01);
+  assign dist_next_group = en ? (o_rec[0] ? 2'b10 : 2'b01) : (dist_group ? 2'b10 : 2'b01);
 
   // checks
   reg [8:0] o_last;

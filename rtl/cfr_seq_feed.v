@@ -1,7 +1,7 @@
 module cfr_seq_feed #(
   parameter LANE = 0,
   parameter LANES = 2,
-  parameter QDEPTH = 8
+  parameter QDEPTH = 7
 ) (
   input clk,
   input rst,
@@ -18,10 +18,10 @@ module cfr_seq_feed #(
   input [3:0] scale_data,
   output rd_group,
   output rd_x_valid,
-  output [1:0] rd_x_local,
+  output [2:0] rd_x_local,
   output [10:0] rd_x_addr,
   output rd_d_valid,
-  output [1:0] rd_d_local,
+  output [2:0] rd_d_local,
   output [10:0] rd_d_addr,
   input [233:0] words,
   output reg in_valid,
@@ -31,11 +31,11 @@ module cfr_seq_feed #(
   output reg wb_valid,
   output reg wb_group,
   output reg [1:0] wb_local,
-  output reg [10:0] wb_addr,
-  output reg [38:0] wb_data,
+  output [10:0] wb_addr,
+  output [31:0] wb_data,
   output wb_next_valid,
   output wb_next_group,
-  output [1:0] wb_next_local,
+  output [2:0] wb_next_local,
   output [1:0] sec,
   output [1:0] ded
 );
@@ -77,14 +77,14 @@ module cfr_seq_feed #(
   reg p3_valid;
   reg p3_group;
   reg p3_dist;
-  reg [1:0] p3_x_local;
+  reg [2:0] p3_x_local;
   reg [10:0] p3_x_addr;
-  reg [1:0] p3_d_local;
+  reg [2:0] p3_d_local;
   reg [10:0] p3_d_addr;
   reg [3:0] p3_scale;
 
   reg [QBITS:0] total;
-  wire credit = total < QDEPTH;
+  reg credit;
   wire advance = ~p3_valid | credit;
   wire issue = p3_valid & credit;
 
@@ -152,10 +152,10 @@ module cfr_seq_feed #(
 
       p3_group <= (LANES == 2) ? (LANE == 1) : p2_antenna[0];
       p3_dist <= p2_dist;
-      p3_x_local <= p2_rem;
+      p3_x_local <= 3'b001 << p2_rem;
       p3_x_addr <= p2_fwd ? (p2_buffer ? 11'd1707 : 11'd1536) + {3'd0, p2_third} :
                             {1'b0, grid_base} + {3'd0, p2_third};
-      p3_d_local <= wrap ? 2'd0 : p2_rem + 2'd1;
+      p3_d_local <= wrap ? 3'b001 : 3'b010 << p2_rem;
       p3_d_addr <= (wrap & last_third) ? dist_base : dist_base + {3'd0, p2_third} + {10'd0, wrap};
       p3_scale <= p2_scale;
     end
@@ -174,10 +174,9 @@ module cfr_seq_feed #(
   reg [2:0] t_valid;
   reg [2:0] t_dist;
   reg [2:0] t_group;
-  reg [5:0] t_x_local;
-  reg [5:0] t_d_local;
+  reg [8:0] t_x_local;
+  reg [8:0] t_d_local;
   reg [11:0] t_scale;
-  reg [35:0] t_wb;
 
   always @(posedge clk) begin
     if (rst | flush)
@@ -189,34 +188,35 @@ module cfr_seq_feed #(
   always @(posedge clk) begin
     t_dist <= {t_dist[1:0], p3_dist};
     t_group <= {t_group[1:0], p3_group};
-    t_x_local <= {t_x_local[3:0], p3_x_local};
-    t_d_local <= {t_d_local[3:0], p3_d_local};
+    t_x_local <= {t_x_local[5:0], p3_x_local};
+    t_d_local <= {t_d_local[5:0], p3_d_local};
     t_scale <= {t_scale[7:0], p3_scale};
-    t_wb <= {t_wb[23:0], p3_x_local, p3_x_addr[9:0]};
   end
 
+  // one-hot selects, so that the decoder starts a gate after the registers
   function [38:0] pick;
     input [233:0] all;
     input group;
-    input [1:0] place;
+    input [2:0] place;
+    reg [116:0] half;
     begin
-      case ({group, place})
-        3'b001: pick = all[77:39];
-        3'b010: pick = all[116:78];
-        3'b100: pick = all[155:117];
-        3'b101: pick = all[194:156];
-        3'b110: pick = all[233:195];
-        default: pick = all[38:0];
-      endcase
+      half = group ? all[233:117] : all[116:0];
+      pick = ({39{place[0]}} & half[38:0]) | ({39{place[1]}} & half[77:39]) | ({39{place[2]}} & half[116:78]);
     end
   endfunction
 
   wire lane_group = (LANES == 2) ? (LANE == 1) : t_group[2];
-  wire [38:0] x_word = pick(words, lane_group, t_x_local[5:4]);
-  wire [38:0] d_word = pick(words, lane_group, t_d_local[5:4]);
+  wire [38:0] x_word = pick(words, lane_group, t_x_local[8:6]);
+  wire [38:0] d_word = pick(words, lane_group, t_d_local[8:6]);
 
   wire [6:0] x_syndrome;
   wire [6:0] d_syndrome;
+  wire [31:0] x_fixed;
+  wire [31:0] d_fixed;
+  wire x_sec;
+  wire x_ded;
+  wire d_sec;
+  wire d_ded;
 
   cfr_secded_syn u_syn_x (
     .word(x_word),
@@ -228,71 +228,48 @@ module cfr_seq_feed #(
     .syndrome(d_syndrome)
   );
 
-  reg s1_valid;
-  reg s1_dist;
-  reg [31:0] s1_x;
-  reg [6:0] s1_x_syndrome;
-  reg [31:0] s1_d;
-  reg [6:0] s1_d_syndrome;
-  reg [3:0] s1_scale;
-  reg [11:0] s1_wb;
-
-  always @(posedge clk) begin
-    if (rst | flush)
-      s1_valid <= 1'b0;
-    else
-      s1_valid <= t_valid[2];
-    s1_dist <= t_dist[2];
-    s1_x <= x_word[31:0];
-    s1_x_syndrome <= x_syndrome;
-    s1_d <= d_word[31:0];
-    s1_d_syndrome <= d_syndrome;
-    s1_scale <= t_scale[11:8];
-    s1_wb <= t_wb[35:24];
-  end
-
-  wire [31:0] x_fixed;
-  wire [31:0] d_fixed;
-  wire x_sec;
-  wire x_ded;
-  wire d_sec;
-  wire d_ded;
-
   cfr_secded_fix u_fix_x (
-    .data(s1_x),
-    .syndrome(s1_x_syndrome),
+    .data(x_word[31:0]),
+    .syndrome(x_syndrome),
     .fixed(x_fixed),
     .sec(x_sec),
     .ded(x_ded)
   );
 
   cfr_secded_fix u_fix_d (
-    .data(s1_d),
-    .syndrome(s1_d_syndrome),
+    .data(d_word[31:0]),
+    .syndrome(d_syndrome),
     .fixed(d_fixed),
     .sec(d_sec),
     .ded(d_ded)
   );
 
-  assign sec = {1'b0, s1_valid & x_sec} + {1'b0, s1_valid & s1_dist & d_sec};
-  assign ded = {1'b0, s1_valid & x_ded} + {1'b0, s1_valid & s1_dist & d_ded};
-
-  reg s2_valid;
-  reg [31:0] s2_x;
-  reg [31:0] s2_d;
-  reg [3:0] s2_scale;
-  reg [11:0] s2_wb;
+  reg s1_valid;
+  reg [31:0] s1_x;
+  reg [31:0] s1_d;
+  reg [3:0] s1_scale;
+  reg [2:0] s1_local;
+  reg [1:0] s1_sec;
+  reg [1:0] s1_ded;
 
   always @(posedge clk) begin
-    if (rst | flush)
-      s2_valid <= 1'b0;
-    else
-      s2_valid <= s1_valid;
-    s2_x <= x_fixed;
-    s2_d <= s1_dist ? d_fixed : 32'd0;
-    s2_scale <= s1_scale;
-    s2_wb <= s1_wb;
+    if (rst | flush) begin
+      s1_valid <= 1'b0;
+      s1_sec <= 2'd0;
+      s1_ded <= 2'd0;
+    end else begin
+      s1_valid <= t_valid[2];
+      s1_sec <= {t_valid[2] & t_dist[2] & d_sec, t_valid[2] & x_sec};
+      s1_ded <= {t_valid[2] & t_dist[2] & d_ded, t_valid[2] & x_ded};
+    end
+    s1_x <= x_fixed;
+    s1_d <= t_dist[2] ? d_fixed : 32'd0;
+    s1_scale <= t_scale[11:8];
+    s1_local <= t_x_local[8:6];
   end
+
+  assign sec = s1_sec;
+  assign ded = s1_ded;
 
   // X + round3(s * D) as two partial sums, then one add and saturation
   function [39:0] partial;
@@ -316,50 +293,50 @@ module cfr_seq_feed #(
 
   function [15:0] finish;
     input [39:0] p;
-    reg signed [20:0] sum;
-    reg signed [17:0] y;
+    reg [20:0] sum;
     begin
       sum = {p[39], p[39:20]} + {p[19], p[19:0]};
-      y = sum[20:3];
-      if (y > 18'sd32767)
-        finish = 16'h7fff;
-      else if (y < -18'sd32768)
-        finish = 16'h8000;
+      // bits 20:18 all equal the sign of bits 17:3 when they fit in 16 bits
+      if (sum[20:18] == 3'b000 || sum[20:18] == 3'b111)
+        finish = sum[18:3];
       else
-        finish = y[15:0];
+        finish = sum[20] ? 16'h8000 : 16'h7fff;
     end
   endfunction
 
   reg s3_valid;
   reg [39:0] s3_i;
   reg [39:0] s3_q;
-  reg [11:0] s3_wb;
+  reg [2:0] s3_local;
 
   always @(posedge clk) begin
     if (rst | flush)
       s3_valid <= 1'b0;
     else
-      s3_valid <= s2_valid;
-    s3_i <= partial(s2_x[15:0], s2_d[15:0], s2_scale);
-    s3_q <= partial(s2_x[31:16], s2_d[31:16], s2_scale);
-    s3_wb <= s2_wb;
+      s3_valid <= s1_valid;
+    s3_i <= partial(s1_x[15:0], s1_d[15:0], s1_scale);
+    s3_q <= partial(s1_x[31:16], s1_d[31:16], s1_scale);
+    s3_local <= s1_local;
   end
 
   // queue between the free-running reads and the held lane
-  reg [43:0] queue [0:QDEPTH-1];
+  reg [34:0] queue [0:QDEPTH-1];
   reg [QBITS-1:0] q_write;
   reg [QBITS-1:0] q_read;
   reg [QBITS:0] q_count;
 
-  wire [43:0] head = queue[q_read];
+  wire [34:0] head = queue[q_read];
+  wire [1:0] head_local = {head[34], head[33]};
   wire [8:0] c_bin = reverse(feed_index);
   wire [8:0] c_tone = c_bin + 9'd144;
   wire want = feed_valid & ((kind == FWD) | ((kind == INV) & (c_tone < 9'd288)));
   wire pop = want & en;
+  wire write_back = (kind == INV) & (iter == 2'd1);
+  wire [QBITS:0] total_next = total + {{QBITS{1'b0}}, issue} - {{QBITS{1'b0}}, pop};
 
   always @(posedge clk) begin
     if (s3_valid)
-      queue[q_write] <= {s3_wb, finish(s3_q), finish(s3_i)};
+      queue[q_write] <= {s3_local, finish(s3_q), finish(s3_i)};
   end
 
   always @(posedge clk) begin
@@ -368,38 +345,31 @@ module cfr_seq_feed #(
       q_read <= {QBITS{1'b0}};
       q_count <= {QBITS + 1{1'b0}};
       total <= {QBITS + 1{1'b0}};
+      credit <= 1'b1;
     end else begin
       if (s3_valid)
         q_write <= (q_write == QDEPTH - 1) ? {QBITS{1'b0}} : q_write + 1'b1;
       if (pop)
         q_read <= (q_read == QDEPTH - 1) ? {QBITS{1'b0}} : q_read + 1'b1;
       q_count <= q_count + {{QBITS{1'b0}}, s3_valid} - {{QBITS{1'b0}}, pop};
-      total <= total + {{QBITS{1'b0}}, issue} - {{QBITS{1'b0}}, pop};
+      total <= total_next;
+      credit <= total_next < QDEPTH;
     end
   end
 
-  // lane input and write-back, advanced with the hold
-  reg wa_valid;
-  reg [1:0] wa_local;
-  reg [9:0] wa_addr;
-  reg slot_group;
-
-  wire [38:0] wb_word;
-
-  cfr_secded_enc u_enc (
-    .data(in_data),
-    .word(wb_word)
-  );
+  // lane input, and the write-back of X', advanced with the hold
+  reg [6:0] wb_third;
+  reg [2:0] wb_antenna;
+  wire [6:0] c_third = c_tone / 9'd3;
+  wire [9:0] wb_base = {wb_antenna, 6'd0} + {1'b0, wb_antenna, 5'd0};
 
   always @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-      wa_valid <= 1'b0;
       wb_valid <= 1'b0;
     end else if (en) begin
       in_valid <= feed_valid & (kind != 2'd0);
-      wa_valid <= want & (kind == INV) & (iter == 2'd1);
-      wb_valid <= wa_valid;
+      wb_valid <= want & write_back;
     end
   end
 
@@ -408,19 +378,20 @@ module cfr_seq_feed #(
       in_data <= want ? head[31:0] : 32'd0;
       in_inverse <= kind != FWD;
       in_clip <= (kind == INV) & (iter != 2'd2);
-      wa_local <= head[43:42];
-      wa_addr <= head[41:32];
-      slot_group <= (LANES == 2) ? (LANE == 1) : antenna[0];
-      wb_group <= slot_group;
-      wb_local <= wa_local;
-      wb_addr <= {1'b0, wa_addr};
-      wb_data <= wb_word;
+      wb_group <= (LANES == 2) ? (LANE == 1) : antenna[0];
+      wb_local <= head_local;
+      wb_third <= c_third;
+      wb_antenna <= antenna[3:1];
     end
   end
 
-  assign wb_next_valid = en ? wa_valid : wb_valid;
-  assign wb_next_group = en ? slot_group : wb_group;
-  assign wb_next_local = en ? wa_local : wb_local;
+  assign wb_addr = {1'b0, wb_base + {3'd0, wb_third}};
+  assign wb_data = in_data;
+
+  // a write-back in the next cycle, known before its tone is
+  assign wb_next_valid = en ? feed_valid & write_back : wb_valid;
+  assign wb_next_group = en ? ((LANES == 2) ? (LANE == 1) : antenna[0]) : wb_group;
+  assign wb_next_local = en ? head[34:32] : (3'b001 << wb_local);
 
   // checks
   always @(posedge clk) begin
@@ -429,6 +400,8 @@ module cfr_seq_feed #(
         else $error("lane queue empty when the lane needed a sample");
       assert (!(slot_enter && active))
         else $error("slot entered before the previous slot was read");
+      assert (!(pop && write_back && head_local != c_tone % 9'd3))
+        else $error("write-back macro differs from the read");
     end
   end
 endmodule

@@ -22,8 +22,8 @@ module cfr_seq_input (
   output reg [1:0] e_local1,
   output reg [10:0] e_addr0,
   output reg [10:0] e_addr1,
-  output reg [38:0] e_data0,
-  output reg [38:0] e_data1,
+  output reg [31:0] e_data0,
+  output reg [31:0] e_data1,
   input [1:0] e_go,
   output first_beat,
   output dropped,
@@ -52,7 +52,7 @@ module cfr_seq_input (
   wire symbol_last = (antenna == 4'd15) && (beat == 8'd143);
 
   assign frame_error = i0_valid & ~discard & (i0_last != symbol_last);
-  assign abort_req = frame_error & running;
+  assign abort_req = frame_error & (running | (symbol_start & loading));
 
   // the two tones of a beat go to different macros and are written apart
   wire [1:0] e_left = e_valid & ~e_go;
@@ -66,30 +66,19 @@ module cfr_seq_input (
   wire accept = grid_tvalid & grid_tready;
 
   assign first_beat = accept & ~in_packet & ~discard;
-  assign dropped = frame_error & ~running;
+  assign dropped = frame_error & ~abort_req;
 
   // tone 2t of the beat and tone 2t + 1
   wire [9:0] base = {antenna[3:1], 6'd0} + {1'b0, antenna[3:1], 5'd0};
   wire [1:0] phase1 = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
   wire [6:0] third1 = third + {6'd0, phase == 2'd2};
 
-  wire [38:0] word0;
-  wire [38:0] word1;
-
-  cfr_secded_enc u_enc0 (
-    .data(i0_data[31:0]),
-    .word(word0)
-  );
-
-  cfr_secded_enc u_enc1 (
-    .data(i0_data[63:32]),
-    .word(word1)
-  );
-
+  // a ready cycle always finds the accepted slot free or emptying, so the
+  // data register loads on ready alone and grid_tvalid stays off its enable
   always @(posedge clk) begin
-    if (accept)
+    if (grid_tready)
       i0_data <= grid_tdata;
-    if (accept)
+    if (grid_tready)
       i0_last <= grid_tlast;
     if (i0_move) begin
       e_group <= antenna[0];
@@ -97,8 +86,8 @@ module cfr_seq_input (
       e_local1 <= phase1;
       e_addr0 <= {1'b0, base + {3'd0, third}};
       e_addr1 <= {1'b0, base + {3'd0, third1}};
-      e_data0 <= word0;
-      e_data1 <= word1;
+      e_data0 <= i0_data[31:0];
+      e_data1 <= i0_data[63:32];
       e_antenna_done <= beat == 8'd143;
     end
   end
@@ -110,7 +99,7 @@ module cfr_seq_input (
   wire in_packet_next = accept ? ~grid_tlast : in_packet;
   wire i0_next = accept | (i0_valid & ~i0_done);
   wire e_next = (~e_free & ~frame_error) | i0_move;
-  wire release_grid = grid_release | abort_done | (frame_error & ~running);
+  wire release_grid = grid_release | abort_done | dropped;
   wire busy_next = (grid_busy | (i0_move & first)) & ~release_grid;
 
   always @(posedge clk) begin

@@ -7,11 +7,11 @@ module cfr_seq_port #(
   input [10:0] rd_addr,
   input head_valid,
   input [10:0] head_addr,
-  input [38:0] head_data,
+  input [31:0] head_data,
   output pop,
   input wr_valid,
   input [10:0] wr_addr,
-  input [38:0] wr_data,
+  input [31:0] wr_data,
   output busy,
   input inj_armed,
   input [1:0] inj_macro,
@@ -31,11 +31,21 @@ module cfr_seq_port #(
   assign busy = rd_valid | head_valid;
   assign pop = head_valid & ~rd_valid;
 
+  // a waiting buffer entry keeps the grid input out, so the data and the
+  // injection match depend only on it and not on the late read request
   wire write = pop | wr_valid;
-  wire [10:0] write_addr = pop ? head_addr : wr_addr;
-  wire [38:0] write_data = pop ? head_data : wr_data;
+  wire [10:0] write_addr = head_valid ? head_addr : wr_addr;
+  wire [38:0] write_data;
 
-  assign inj_hit = write & ~rd_valid & inj_armed & (inj_macro == PLACE) & (write_addr == inj_word);
+  // every grid word is encoded here, on its way into the macro
+  cfr_secded_enc u_enc (
+    .data(head_valid ? head_data : wr_data),
+    .word(write_data)
+  );
+
+  wire inj_match = inj_armed & (inj_macro == PLACE) & (write_addr == inj_word);
+
+  assign inj_hit = write & ~rd_valid & inj_match;
 
   reg read_done;
 

@@ -144,10 +144,11 @@ module cfr_seq_sched #(
     end
   end
 
+  // sampled a cycle after the start; the lanes see no sample before the gap ends
   always @(posedge clk) begin
-    if (start) begin
+    if (symbol_start) begin
       clip_level <= reg_clip_level;
-      gain <= (reg_gain > 4'd9) ? 4'd9 : reg_gain;
+      gain <= reg_gain;
     end
   end
 

@@ -3,15 +3,15 @@ module cfr_seq_wbuf (
   input rst,
   input [2:0] push,
   input [32:0] push_addr,
-  input [116:0] push_data,
+  input [95:0] push_data,
   input pop,
   output head_valid,
   output [10:0] head_addr,
-  output [38:0] head_data,
+  output [31:0] head_data,
   output reg [2:0] count
 );
   reg [10:0] addr_q [0:3];
-  reg [38:0] data_q [0:3];
+  reg [31:0] data_q [0:3];
   reg [1:0] wp;
   reg [1:0] rp;
 
@@ -27,13 +27,13 @@ module cfr_seq_wbuf (
     for (e = 0; e < 4; e = e + 1) begin
       if (push[2] && slot2 == e[1:0]) begin
         addr_q[e] <= push_addr[32:22];
-        data_q[e] <= push_data[116:78];
+        data_q[e] <= push_data[95:64];
       end else if (push[1] && slot1 == e[1:0]) begin
         addr_q[e] <= push_addr[21:11];
-        data_q[e] <= push_data[77:39];
+        data_q[e] <= push_data[63:32];
       end else if (push[0] && slot0 == e[1:0]) begin
         addr_q[e] <= push_addr[10:0];
-        data_q[e] <= push_data[38:0];
+        data_q[e] <= push_data[31:0];
       end
     end
   end
