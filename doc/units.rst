@@ -163,7 +163,118 @@ It owns the symbol and slot counters, the grid input, the six grid macros
 and their write buffers, SEC-DED, the hold and the output FIFO and merge.
 It drives both lanes, writes residuals into the reorder buffers, writes
 each in-band distortion sample into the distortion grid and passes it to
-the MAC array.
+the MAC array. The grid and output streams are the ports of ``cfr`` under
+the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``LANES``
+     - parameter
+     - 
+     - 1 or 2, default 2
+   * - ``scan_en``
+     - in
+     - 1
+     - passed to the six macro wrappers
+   * - ``reg_enable``, ``reg_clip_level``, ``reg_gain``
+     - in
+     - 1, 16, 4
+     - ``enable``, ``clip_level`` and ``gain`` of the register bank
+   * - ``core_reset``, ``cmd_clear_core_reset``, ``reg_resume_grid``
+     - in
+     - 1
+     - from ``cfr_status``: the sticky bit, the clear pulse and ``resume``
+       bit 0
+   * - ``cmd_inject``, ``reg_inject``
+     - in
+     - 1, 28
+     - the inject pulse and the ``INJECT`` fields
+   * - ``busy``
+     - out
+     - 1
+     - a symbol in flight, from its first accepted grid beat to its last
+       output beat
+   * - ``symbol_done``
+     - out
+     - 1
+     - pulse three cycles after the last output beat of a symbol moves
+   * - ``symbol_cycles``
+     - out
+     - 16
+     - length of the last completed symbol, saturating
+   * - ``grid_framing``, ``grid_discard``
+     - out
+     - 1
+     - pulses: a framing error, and one grid beat discarded
+   * - ``sec_events``, ``ded_events``
+     - out
+     - 2
+     - corrected and double-bit errors found in the cycle, 0 to 3
+   * - ``lane_in_valid``, ``lane_in_inverse``, ``lane_in_clip``
+     - out
+     - ``LANES``
+     - ``in_valid``, ``in_inverse`` and ``in_clip`` of lane ``l`` in bit
+       ``l``
+   * - ``lane_in_data``
+     - out
+     - ``32 * LANES``
+     - ``in_data`` of lane ``l`` in bits ``32l + 31 : 32l``
+   * - ``clip_level``, ``gain``
+     - out
+     - 16, 4
+     - the symbol's ``C`` and ``G`` for both lanes
+   * - ``lane_out_valid``, ``lane_out_inverse``, ``lane_out_clip``,
+       ``lane_res_valid``
+     - in
+     - ``LANES``
+     - the lanes' flags, lane ``l`` in bit ``l``
+   * - ``lane_out_index``, ``lane_res_index``
+     - in
+     - ``9 * LANES``
+     - lane ``l`` in bits ``9l + 8 : 9l``
+   * - ``lane_out_data``, ``lane_res_data``
+     - in
+     - ``32 * LANES``
+     - lane ``l`` in bits ``32l + 31 : 32l``
+   * - ``dist_*``
+     - out
+     - 
+     - distortion stream to ``u_macs``, below
+   * - ``iter_start``, ``symbol_start``
+     - out
+     - 1
+     - pulses to the loader; ``symbol_start`` also to the budget unit
+   * - ``window_start``, ``window_lane``, ``window_antenna``
+     - out
+     - 1, 1, 4
+     - pulse and the lane and global antenna of the window that begins
+   * - ``coef_ready``
+     - in
+     - 1
+     - the loader holds a complete set
+   * - ``scale_addr``
+     - out
+     - 18
+     - tone read by lane ``l`` in bits ``9l + 8 : 9l``, from a register;
+       lane 1's bits are 0 with one lane
+   * - ``scale_data``
+     - in
+     - 8
+     - its tone scale in bits ``4l + 3 : 4l``
+   * - ``budget_done``
+     - in
+     - 1
+     - the last tone scale of the iteration is written
+   * - ``hold``
+     - out
+     - 1
+     - registered; ``en = !hold`` for the lanes, the MAC array, the budget
+       unit and the sequencer's own schedule
 
 Distortion stream to ``u_macs``:
 
@@ -196,23 +307,99 @@ Distortion stream to ``u_macs``:
      - 1
      - 0 in the first iteration, 1 in the second
 
-Other signals of the sequencer:
+The stream comes from registers that advance with ``en``, so a sample is
+taken in a cycle with ``dist_valid`` and ``en`` high, as the MAC array
+expects. The two lanes never give a sample in the same cycle, which an
+assertion checks. ``iter_start``, ``symbol_start`` and ``window_start``
+are pulses of one cycle whatever the hold. ``iter_start`` marks the start
+of both iterations but not of the final pass. ``window_start`` rises two
+cycles after the cycle that takes bin 0 of the antenna's forward frame from
+the lane, one cycle after that bin appears on ``dist_valid``. ``clip_level``
+and ``gain`` are loaded from the register bank in the cycle after
+``symbol_start``, and ``gain`` is taken as given, limited to 9 by the
+register bank.
 
-- ``iter_start`` (out, pulse): an iteration begins; the coefficient loader
-  fills the register file for antennas 0 and 1 (antenna 0 alone with one
-  lane) from the active slot, and ``coef_busy`` stays high until it has.
-- ``window_start``, ``window_lane``, ``window_antenna`` (out, pulse): the
-  MAC window of that antenna begins; the loader fills the lane's other bank
-  with the lane's next antenna.
-- ``symbol_start`` (out, pulse) with ``coef_ready`` (in): the first
-  iteration may begin only while ``coef_ready`` is high; the pulse swaps in
-  a pending set.
-- ``scale_addr[l]``, ``scale_data[l]`` (4 bits): the two read ports of the
-  tone-scale table, combinational from a registered address.
-- ``budget_done`` (in, pulse): the last tone scale of the iteration is
-  written.
-- ``hold`` (out): registered; ``en = !hold`` for the lanes, the MAC array
-  and the budget unit.
+Lanes and schedule
+~~~~~~~~~~~~~~~~~~
+
+The schedule is the slot table of the plan (Llanquihue-CFR plan,
+Schedule), with one position counter for both lanes that advances with
+``en``. A slot is 16 cycles with ``lane_in_valid`` low, then 512 samples.
+Idle and drain slots feed zeros as inverse frames with ``in_clip`` low. At
+each boundary of the first iteration the hold stays high until every
+antenna that the slot reads is loaded. Antennas are loaded in order, so
+the loaded flags are kept as a count.
+
+The lanes' outputs are taken only in cycles with ``en`` high. The
+sequencer keeps a record of each frame it feeds and classifies the lane's
+output by ``out_index`` and ``res_index`` (a new frame at index 0), not by
+its own slot timing, so any lane depth is followed. Outputs with no record,
+such as those of the frame before the first after a reset, are dropped.
+
+Reads run ahead of the held lanes. Each lane has a queue of seven samples
+between its reads and its ``in_data`` register; a read leaves its command
+register the cycle after it is issued, the sample is in the queue six
+cycles after the issue and reaches ``in_data`` when the schedule needs it.
+The reads of a slot start only when the schedule has entered the slot, and
+the credit of the queue keeps them at most seven samples ahead. A
+reorder word must be written before the forward frame reads it, which
+leaves the lanes a combined depth of engine and clipper of at most 51
+cycles (sequencer unit testbench, basic run at 51 and 52 cycles). An
+assertion checks every read of a reorder word against a write of it since
+its last read.
+
+Grid words and macros
+~~~~~~~~~~~~~~~~~~~~~
+
+A grid word holds the sample in bits 31:0 and seven check bits in 38:32.
+The code is a Hsiao (39,32) code. Its 32 data columns are the columns of
+weight 3 over the seven check bits but for those of rows 0, 1 and 2, rows
+3, 4 and 5, and rows 0, 1 and 6, taken for data bits 0 to 31 in
+lexicographic order of their rows (bit 0 has rows 0, 1 and 3, bit 31 rows
+4, 5 and 6). A syndrome of odd weight counts as a corrected error
+and corrects the data bit whose column it equals; a nonzero syndrome of
+even weight counts as a double error and the data are used as read. Every
+word is encoded at its macro's port, and each lane decodes two words a
+cycle, so up to four events can fall in one cycle; ``sec_events`` and
+``ded_events`` give at most three and carry the rest to the next cycles.
+
+Each macro has a command register in front of its pins and an output
+register after them. A read request wins the macro, then the macro's write
+buffer, then the grid input. The write buffer holds four writes, taken from
+three sources of the lane that owns the macro: residuals, distortion and
+the write-back of ``X'``. The hold is raised when a buffer's writes, with
+those of the present cycle and those that the lanes' present outputs make
+in the next cycle, could exceed four.
+
+An injection armed by ``cmd_inject`` applies to macro groups rather than
+lanes (group 0 holds macros 0 to 2, group 1 macros 3 to 5), so that with one
+lane the lane mask still selects a group. A new injection replaces the one
+armed before, in both groups.
+
+Grid input and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid stream has a two-beat pipeline in front of the macros. The two
+tones of a beat are written as soon as each one's macro is free.
+``grid_tready`` is low for one cycle after every beat with ``grid_tlast``,
+so that the next packet is accepted under the state that the last one
+leaves. The first beat of a symbol needs ``reg_enable`` and a grid that the
+previous symbol's final pass has released, which happens as the final pass
+enters its drain slot. A framing error discards the symbol, and the stream
+then drops beats up to and including the next ``grid_tlast``; each dropped
+beat gives a ``grid_discard`` pulse, while the beats of the discarded
+symbol itself give none. If the symbol has started its first iteration, the
+schedule stops at the next slot boundary and the lanes' outputs of its
+frames are dropped.
+
+The output FIFO holds five beats, one of them in the output registers.
+Lane 0's beats enter as they complete, and lane 1's wait a cycle when both
+complete together. The hold is raised when the FIFO could be full in the
+next cycle.
+
+``symbol_cycles`` counts the cycles from the one in which the first grid
+beat of the symbol moves to the one in which its last output beat moves,
+both included. It is valid when ``symbol_done`` rises.
 
 ``cfr_mac_array``
 -----------------

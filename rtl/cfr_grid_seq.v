@@ -579,7 +579,9 @@ module cfr_grid_seq #(
 
   // the next symbol can load and start while the last one's output drains
   always @(posedge clk) begin
-    wait_cycles <= first_beat ? 16'd1 : wait_inc;
+    // zero in the cycle after the first beat: the last beat is seen two
+    // cycles late, and the count then includes both ends
+    wait_cycles <= first_beat ? 16'd0 : wait_inc;
     run_cycles <= symbol_start ? wait_inc : run_inc;
     out_cycles <= final_done ? run_inc : out_inc;
   end

@@ -220,6 +220,11 @@ module seq_tb;
   bit now_valid = 0;
   expect_t out_q[$];
   int out_count = 0;
+  longint first_seen[$];
+  longint started[$];
+  longint last_out = 0;
+  bit in_symbol = 0;
+  int length_checked = 0;
   int next_id = 0;
   int inject_antenna = -1;
   int inject_tone = 0;
@@ -373,6 +378,11 @@ module seq_tb;
         now_valid = 1;
         if (now_sym.good)
           out_q.push_back(now_sym);
+        // a symbol that starts is the last one whose first beat moved; one
+        // that is aborted after its start leaves no output and is skipped
+        if (now_sym.good && first_seen.size() != 0)
+          started.push_back(first_seen[first_seen.size() - 1]);
+        first_seen.delete();
       end
       dist_pos = 0;
       window_pos = 0;
@@ -424,7 +434,29 @@ module seq_tb;
     end
   end
 
+  // symbol length by the bench's own clock: first accepted grid beat of each
+  // symbol that produces output, to its last output beat
+
   always @(posedge clk) begin
+    if (grid_tvalid && grid_tready) begin
+      if (!in_symbol && !dut.u_input.discard)
+        first_seen.push_back(cycle);
+      in_symbol = !grid_tlast;
+    end
+    if (symbol_done) begin
+      if (started.size() == 0 || symbol_cycles != last_out - started[0] + 1) begin
+        $error("symbol_cycles %0d, the bench counts %0d", symbol_cycles, started.size() ? last_out - started[0] + 1 : -1);
+        errors++;
+      end
+      if (started.size() != 0)
+        void'(started.pop_front());
+      length_checked++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (out_tvalid && out_tready)
+      last_out <= cycle;
     if (out_tvalid && out_tready) begin
       automatic int a = out_tid;
       automatic int t = out_pos[a];
