@@ -51,16 +51,31 @@
   "bench": {
     "top": "cfr_tb",
     "files": [
-      "tb/cfr_tb.sv"
+      "tb/cfr_tb.sv",
+      "tb/cfr_tb_axi.sv",
+      "tb/cfr_tb_source.sv",
+      "tb/cfr_tb_sink.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 1,
+    "seconds": 9,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=backtoback",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=stalls +seed=1",
+      "+test=swap",
+      "+test=budget",
+      "+test=saturation",
+      "+test=residual",
+      "+test=secded",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/cfr_model.py",
