@@ -534,21 +534,24 @@ module seq_tb;
     end
   endtask
 
-  task automatic report_slots();
-    int gaps [$];
-    for (int i = 1; i < frame_start.size(); i++)
-      gaps.push_back(int'(frame_start[i] - frame_start[i - 1]));
-    if (gaps.size() != 0) begin
-      automatic int lo = gaps[0];
-      automatic int hi = gaps[0];
-      foreach (gaps[i]) begin
-        if (gaps[i] < lo)
-          lo = gaps[i];
-        if (gaps[i] > hi)
-          hi = gaps[i];
-      end
-      $display("lane 0 frames %0d, spacing %0d to %0d active cycles", frame_start.size(), lo, hi);
+  // within a pass lane 0's frames start exactly one slot apart in cycles
+  // with en; between passes and symbols the gap is longer
+  task automatic report_slots(int symbols);
+    int lo = 1 << 30;
+    int hi = 0;
+    int exact = 0;
+    int per_symbol = (LANES == 2) ? 17 + 17 + 8 : 33 + 33 + 16;
+    for (int i = 1; i < frame_start.size(); i++) begin
+      automatic int gap = int'(frame_start[i] - frame_start[i - 1]);
+      if (gap < lo)
+        lo = gap;
+      if (gap > hi)
+        hi = gap;
+      if (gap == 528)
+        exact++;
     end
+    $display("lane 0 frames %0d, spacing %0d to %0d active cycles, %0d of them one slot", frame_start.size(), lo, hi, exact);
+    check(lo == 528 && exact == per_symbol * symbols, "frames one slot apart within each pass");
   endtask
 
   bit cut_done;
@@ -576,7 +579,7 @@ module seq_tb;
       wait_symbols(2, 200000);
       symbol_length = symbol_cycles;
       $display("symbol cycles %0d (first grid beat to last output beat), hold cycles %0d", symbol_length, hold_cycles);
-      report_slots();
+      report_slots(2);
       $display("read issue to lane queue %0d to %0d cycles", latency_min, latency_max);
       check(symbols_done == 2, "two symbols done");
     end else if (test == "framing") begin
