@@ -246,6 +246,30 @@ module cfr_tb;
     if (stream_checks && $isunknown(cfg_irq)) fail("unknown cfg_irq");
   end
 
+  // handshake outputs move only at clock edges, even when a reset is
+  // asserted between edges; sampled just after each rising edge and compared
+  // at the falling edge, where a reset asserted a quarter period in has acted
+  logic [9:0] handshake_after_edge;
+  bit         edge_reported = 0;
+
+  function automatic logic [9:0] handshake();
+    return {grid_tready, coef_tready, out_tvalid, out_tlast, cfg_awready, cfg_wready,
+            cfg_bvalid, cfg_arready, cfg_rvalid, cfg_irq};
+  endfunction
+
+  always @(posedge clk) begin
+    #(DRIVE_NS);
+    handshake_after_edge = handshake();
+  end
+
+  always @(negedge clk) begin
+    if (stream_checks && !edge_reported && handshake() !== handshake_after_edge) begin
+      fail($sformatf("handshake outputs changed between clock edges: %b to %b",
+                     handshake_after_edge, handshake()));
+      edge_reported = 1;
+    end
+  end
+
   // case vectors
   string       cases_root = "tests/cases";
   int          symbols = 0;
@@ -559,8 +583,17 @@ module cfr_tb;
   task automatic test_stalls();
     load_case("workload");
     power_on();
-    u_grid.bubble = 20;
-    u_grid.long_gap = 3;
+    // symbol 0 at one grid beat every second cycle, so the first iteration
+    // reaches antennas that are not yet loaded; later symbols at random
+    u_grid.pace = 2;
+    fork
+      begin
+        while (sent < 1) @(posedge clk);
+        u_grid.pace = 0;
+        u_grid.bubble = 20;
+        u_grid.long_gap = 3;
+      end
+    join_none
     u_coef.bubble = 30;
     u_coef.junk_mask = 32'hFF00_0000;
     u_sink.stall = 30;

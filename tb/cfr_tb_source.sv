@@ -21,6 +21,7 @@ module cfr_tb_source #(
   // set by the testbench
   int          bubble = 0;        // percent of cycles left idle before a beat
   int          long_gap = 0;      // per mille of beats preceded by a long gap
+  int          pace = 0;          // beats offered at most every pace cycles
   logic [WIDTH-1:0] junk_mask = '0;
   bit          abort = 0;
   logic [31:0] seed = 32'h9E37_79B9;
@@ -100,6 +101,14 @@ module cfr_tb_source #(
       last_cycle = edge_cycle;
       taken++;
       i++;
+      if (pace > 1) begin
+        tvalid = 1'b0;
+        repeat (pace - 1) begin
+          bubbles++;
+          @(posedge clk);
+        end
+        #(DRIVE_NS);
+      end
     end
     tvalid = 1'b0;
     tlast = 1'b0;
