@@ -474,13 +474,13 @@ module cfr_grid_seq #(
 
   always @* begin
     dist_valid = |dw_push;
-    dist_data = dw_word[32 * pick +: 32];
-    dist_tone = dw_tone[9 * pick +: 9];
-    dist_antenna = dw_antenna[4 * pick +: 4];
+    dist_data = pick ? dw_word[32 * LANES - 1 -: 32] : dw_word[31:0];
+    dist_tone = pick ? dw_tone[9 * LANES - 1 -: 9] : dw_tone[8:0];
+    dist_antenna = pick ? dw_antenna[4 * LANES - 1 -: 4] : dw_antenna[3:0];
     dist_lane = pick;
-    dist_first = dw_antenna[4 * pick +: 4] == 4'd0;
-    dist_last = dw_antenna[4 * pick +: 4] == 4'd15;
-    dist_iter = dw_iter[pick];
+    dist_first = dist_antenna == 4'd0;
+    dist_last = dist_antenna == 4'd15;
+    dist_iter = pick ? dw_iter[LANES - 1] : dw_iter[0];
   end
 
   always @(posedge clk) begin
