@@ -264,7 +264,8 @@ module cfr_seq_feed #(
     end
     s1_x <= x_fixed;
     s1_d <= t_dist[2] ? d_fixed : 32'd0;
-    s1_scale <= t_scale[11:8];
+    // s is 0 to 8, so bit 3 alone means 8; the selects leave here decoded
+    s1_scale <= {t_scale[11], t_scale[11] | t_scale[10], t_scale[9:8]};
     s1_local <= t_x_local[8:6];
   end
 
@@ -284,7 +285,7 @@ module cfr_seq_feed #(
     begin
       xs = {{4{x[15]}}, x};
       ds = {{4{d[15]}}, d};
-      wide = s[3] ? (ds <<< 3) : s[2] ? (ds <<< 2) : 20'sd0;
+      wide = s[2] ? (s[3] ? (ds <<< 3) : (ds <<< 2)) : 20'sd0;
       high = wide + (s[1] ? (ds <<< 1) : 20'sd0);
       low = {xs[16:0], 3'b100} + (s[0] ? ds : 20'sd0);
       partial = {high, low};
