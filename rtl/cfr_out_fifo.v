@@ -31,18 +31,20 @@ module cfr_out_fifo #(
     if (take) begin
       out_tdata <= store[rp[SBITS-1:0]][63:0];
       out_tid <= store[rp[SBITS-1:0]][67:64];
-      out_tlast <= store[rp[SBITS-1:0]][68];
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
+      out_tlast <= 1'b0;
       wp <= {SBITS + 1{1'b0}};
       rp <= {SBITS + 1{1'b0}};
     end else begin
       if (load)
         out_tvalid <= stored != 0;
+      if (take)
+        out_tlast <= store[rp[SBITS-1:0]][68];
       if (push)
         wp <= wp + 1'b1;
       if (take)
