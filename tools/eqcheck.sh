@@ -1,10 +1,11 @@
 #!/bin/bash
-# usage: tools/eqcheck.sh BUILD
-# Proves the placed netlist (BUILD/8_place.v) equal to the RTL of design.json, with scan held off.
+# usage: tools/eqcheck.sh BUILD [NETLIST]
+# Proves the placed netlist (BUILD/8_place.v, or NETLIST) equal to the RTL that synthesis read, with scan held off.
 set -euo pipefail
 root=$(pwd)
 # eqcheck refuses paths through a link and inputs in its own folder
 build=$(realpath "$1")
+netlist=$(realpath "${2:-$1/8_place.v}")
 work=$build/equivalence
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -33,7 +34,7 @@ gatesyn ref --top "$top" "${lib_args[@]}" --hierarchical --remove-port scan_out 
   -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # the placed netlist, with scan_out made an inner wire
-python3 - "$build/8_place.v" "$work/in/placed.v" <<'PY'
+python3 - "$netlist" "$work/in/placed.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, rest = text.split(");", 1)
@@ -41,7 +42,11 @@ head = re.sub(r",\s*scan_out\b", "", head)
 rest = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", lambda m: f"wire {m.group(1) or ''}scan_out;", rest, count=1)
 open(sys.argv[2], "w").write(head + ");" + rest)
 PY
-cp -r "$build/synth/hints" "$work/in/hints"
+# the hints name kept modules' registers with a slash, the flat netlist with a dot
+mkdir -p "$work/in/hints"
+for file in "$build"/synth/hints/*; do
+  sed 's#\([]A-Za-z0-9_]\)/\([A-Za-z_]\)#\1.\2#g' "$file" > "$work/in/hints/$(basename "$file")"
+done
 
 {
   echo "input_paths:"
@@ -51,9 +56,12 @@ cp -r "$build/synth/hints" "$work/in/hints"
   echo "verilog_design2_top: '$top'"
   printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  # x in the RTL (undriven bits, reads past an end, full cases) may take any value that serves
+  if grep -qE "^(x|undriven|full_case|parallel_case)\b" "$work/findings.txt"; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi
   echo "coarse_cells: true"
   echo "clock: ['clk', 'clk_cfg']"
+  echo "reset: {rst_n: 0, rst_cfg_n: 0}"
+  echo "reset_cycles: 8"
   echo "constants: {scan_en: 0}"
   echo "control_rule: off"
   echo "clock_gates: as_enables"

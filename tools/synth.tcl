@@ -21,6 +21,8 @@ set_thread_count $threads
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # flops that have no scan twin (DFFHQx4 has Q, every SDFH only QN), and flops in any Vt but LVT
 set_dont_use {DFFHQx4_* DFFLQx4_* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
+# FAx1 comes in one size only and strings the hand-written compressor rows into slow chains
+set_dont_use {FAx1_*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # sources
@@ -39,7 +41,8 @@ read_slang -top $top {*}$options {*}$sources
 # registers stay as written, so that sign-off can pair them with the RTL
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+# the multipliers' Booth rows and compressors are written out by hand: build them as synthesis builds sums
+set_design_rules -same_polarity -rebuild {adders products chains}
 
 # units keep their names in the flat netlist
 set_keep_hierarchy -all -across

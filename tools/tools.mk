@@ -16,3 +16,4 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # thread counts, pinned so that runs repeat
 THREADS = 4
 export CFR_THREADS = $(THREADS)
+export CFR_HOOKS = tools/hooks
