@@ -30,7 +30,7 @@ synth: $(BUILD)/synth/cfr.v
 
 # layout stages, each from the one before
 define stage
-$(BUILD)/$(1).sha: $(2) flow/settings.tcl flow/$(3).tcl $(FLOW_SDC) FORCE
+$(BUILD)/$(1).sha: $(2) flow/settings.tcl flow/$(3).tcl $(FLOW_SDC) $(wildcard tools/hooks/*.tcl) FORCE
 	$$(hash)
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sha
 	$(LAYOUT) flow/$(3).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
@@ -53,6 +53,7 @@ place: $(BUILD)/8_place.odb
 # picture of the placed layout
 $(BUILD)/reports/place.png: $(BUILD)/8_place.odb flow/picture.tcl
 	$(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+	python3 scripts/thumbnail.py $(BUILD)/reports/place_full.png $@
 picture: $(BUILD)/reports/place.png
 
 # the placed netlist against the RTL
@@ -60,9 +61,13 @@ $(BUILD)/equivalence.ok: $(BUILD)/8_place.odb $(RTL) tools/eqcheck.sh
 	$(PROVE) $(BUILD) && touch $@
 equivalence: $(BUILD)/equivalence.ok
 
-# floorplan and scan targets
+# floorplan and scan targets, then the same check on a copy with one memory turned R180, which must fail
 check: $(BUILD)/8_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)
+	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr.toml --check
+	sed -e '0,/fakeram7_2048x39 + FIXED \(.*\) FN/s//fakeram7_2048x39 + FIXED \1 S/' $(BUILD)/8_place.def > $(BUILD)/reports/bad.def
+	! python3 scripts/check_floorplan.py $(BUILD) $(BUILD)/reports/bad.def > $(BUILD)/reports/bad_check.txt
+	grep "^MISS orientation" $(BUILD)/reports/bad_check.txt
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(BUILD)/8_place.odb

@@ -603,3 +603,162 @@ of the ``clk_cfg`` period, ``out_tready`` 45%, outputs 40% of their clock's
 period), counted from the mean clock arrival at the registers. Paths between
 ``clk`` and ``clk_cfg`` carry 30 ps more uncertainty in both directions for
 the skew allowed between the two clock ports.
+
+Floorplan derivation
+--------------------
+
+The figures below come from the layout flow's reports of run 004 (runs
+table). The cell area is that of the synthesized netlist with every plain
+flop counted as its scan twin (25,328 um2), and the macros take 28,374 um2.
+At 63% utilization and a width to height ratio of 1.5 the core is
+357.588 by 238.410 um, on whole sites and rows, and the die adds a margin
+of 2.16 um (eight rows) on each side, 361.908 by 242.730 um. After
+placement repair the standard cells take 26,712 um2, so cells, taps and
+macros fill 64.6% of the core.
+
+The columns are set from west to east. The grid memories take their own
+widths and the accumulator columns the width of a 256x128 macro. The rest
+of the width is shared by the two lane columns and the centre in proportion
+to the cell area of each (the lanes with their delay macros, the centre
+with everything else and the coefficient memory), except that the centre
+never gets less than the coefficient memory plus a tapped channel on each
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - west edge (um)
+     - width (um)
+     - cell area (um2)
+   * - lane 0 memories
+     - 2.160
+     - 82.806
+     -
+   * - lane 0 logic
+     - 84.966
+     - 39.690
+     - 6,422
+   * - west accumulators
+     - 124.656
+     - 16.720
+     -
+   * - centre
+     - 141.376
+     - 79.156
+     - 12,808
+   * - east accumulators
+     - 220.532
+     - 16.720
+     -
+   * - lane 1 logic
+     - 237.252
+     - 39.690
+     - 6,422
+   * - lane 1 memories
+     - 276.942
+     - 82.806
+     -
+
+The channel between the facing pin edges of two grid memories must turn
+182 signal pins up to M5. At half of the M5 tracks that takes 17.47 um,
+against 0.66 um for the output flops and five hold buffers for every
+memory input. With a pin-edge halo of 2.16 um on each side the channel is
+21.82 um wide, which leaves rows of more than 14 um for taps. The delay
+memories stand on the south edge of each lane column, stacked, with their
+backs to the accumulator column and their pins facing the lane. The
+coefficient memory stands against the north edge in the middle of the
+centre.
+
+Every memory has a halo of 2.16 um on its pin edge and 1.08 um on the
+other edges. Rows are cut around the macros by the 1.08 um halo, and row
+pieces shorter than 14 um are dropped, so no cell lands where no tap can
+reach it. A gap narrower than 14 um between two macros that overlap
+vertically is covered by a placement blockage.
+
+The coefficient register file is fenced in an exclusive region of its cell
+area at a density of 0.55, centred in the centre column just below the
+coefficient memory (41.9 um square in run 004).
+
+The pins follow the interface table. Side edges carry their pins on M4 and
+the north and south edges on M5, the lowest layers that run across each
+edge above the rails and the cells' own M1 to M3 shapes. Each interface is
+spread evenly over its span. The grid and output streams lie above the
+grid memories, the register port west of the north centre and the
+coefficient stream east of it, the scan ports along the south edge between
+the two memory blocks.
+
+The power grid has M1 and M2 rails, M5 straps (0.12 um at 5.4 um) that
+reach the rails and cross the memories' M4 supply pins, M6 straps
+(0.288 um at 10.8 um), M7 straps (0.544 um at 21.6 um) and an M8 and M9
+mesh of 1.6 um straps at 10.8 um, with supply pins on M9. The V6 and V8
+cut pitches are 0.078 and 0.114 um. The bumps form a 40 um square array of
+alternating VDD and VSS over the M9 straps, each feeding its net's straps
+under a 16 um pad (sign-off's power sources).
+
+Flow
+----
+
+The flow is run by make from the repository root, and every stage reads
+the database of the stage before and writes its own, with a DEF beside it.
+A stage is redone when the content of one of its inputs changes. The tools
+and their options are named in ``tools/``, whose README says which tool
+runs each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - synthesis
+     - ``tools/synth.tcl``
+     - SS Liberty of LVT, RVT and SLVT, registers kept as written, unit
+       hierarchy kept in the names, clock gates on enables
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - core from the cell and macro area, rows and tracks
+   * - macros
+     - ``flow/macros.tcl``
+     - columns, macro places and orientations, halos, blockages, taps
+   * - pins
+     - ``flow/pins.tcl``
+     - ports by interface and edge
+   * - power grid
+     - ``flow/pdn.tcl``
+     - rails, straps, mesh, supply pins and the bump report
+   * - scan swap
+     - ``flow/scan_swap.tcl``
+     - plain flops become scan flops, inferred clock gates take ``scan_en``
+   * - global placement
+     - ``flow/global_place.tcl``
+     - timing-driven placement with the register file fenced
+   * - scan stitching
+     - ``flow/scan_stitch.tcl``
+     - 24 chains by location, lockup latch, end inverters
+   * - placement
+     - ``flow/place.tcl``
+     - port buffers, design and setup repair, legal placement, reports
+
+``make synth floorplan place`` runs the stages through placement and
+``make picture`` draws the placed layout. ``make equivalence`` proves the
+placed netlist equal to the RTL with ``scan_en`` held at 0, ``make check``
+holds the layout to the floorplan and scan targets, ``make early`` runs
+sign-off's constraint and tap checks on the placed layout, and ``make ci``
+runs all that CI runs. The flow reads ``constraints/cfr_func.sdc`` with
+``scan_en`` left free (``cfr_scan_free``), so that placement and repair
+time the shift paths through open clock gates too.
+
+Every plain flop but the reset synchronizers' becomes its scan twin after
+the power grid, and the test enables of the clock gates that synthesis
+inferred are joined to ``scan_en``. The chains are stitched after global
+placement. Flops of both clocks are ordered along a Hilbert curve over the
+die, the ``clk`` flops are cut into 23 chains of consecutive flops, and the
+``clk_cfg`` flops form the last chain, topped up with the ``clk`` flops
+nearest its end behind a lockup latch (``DLLx1``, open while the
+``clk_cfg`` clock is low). Every scan flop drives its scan output from
+``QN``, so each stage inverts. A chain with an odd number of flops gets an
+inverter before its ``scan_out``, and every chain then shifts out what it
+was given. No chain ends on a reset synchronizer. The chains are listed in
+``build/flow/reports/scan_chains.txt`` for the tester and the scan flush.
+``scan_en`` gets its buffer tree from the placement repair.

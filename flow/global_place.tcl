@@ -33,6 +33,7 @@ set group [odb::dbGroup_create $region coef_rf]
 foreach inst $rf_cells { $group addInst $inst }
 puts [format "fence: %d cells, %.0f um2, box %.2f %.2f %.2f %.2f" [llength $rf_cells] $rf_area {*}$box]
 
+hook repair
 global_placement -timing_driven -density $place_density
 
 set report [open $build/reports/fence.txt w]

@@ -5,6 +5,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc plain {name} { string map {\\ ""} $name }
 
+hook repair
+
 # lockup latches and end inverters stand on their flops until legalized
 detailed_placement
 estimate_parasitics -placement

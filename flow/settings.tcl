@@ -82,3 +82,10 @@ proc save_stage {name} {
 
 proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 proc dbu {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# tool settings that the flow leaves to the tools folder
+proc hook {name} {
+  if {[info exists ::env(CFR_HOOKS)] && [file exists $::env(CFR_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(CFR_HOOKS)/$name.tcl]
+  }
+}
