@@ -91,7 +91,7 @@ module cfr_clip (
     end
 
     // 3 to 10: floor square root, two bits a cycle
-    function [32:0] root_step;
+    function automatic [32:0] root_step;
         input [16:0] remainder;
         input [15:0] root;
         input [1:0]  pair;
@@ -155,7 +155,7 @@ module cfr_clip (
     wire [15:0] magnitude = root[8].value;
 
     // 11 to 18: q = floor(C * 2^16 / mag), two bits a cycle
-    function [16:0] divide_step;
+    function automatic [16:0] divide_step;
         input [15:0] remainder;
         input [15:0] divisor;
         reg   [16:0] doubled;
@@ -281,7 +281,7 @@ module cfr_clip (
     end
 
     // 21: sat16(r * 2^G), zero for a sample within the clip level
-    function [15:0] gained;
+    function automatic [15:0] gained;
         input [16:0] value;
         input [3:0]  amount;
         reg   [25:0] shifted;

@@ -189,7 +189,7 @@ module cfr_fft (
         shift <= 4'd9 - gain;
     end
 
-    function [15:0] scale;
+    function automatic [15:0] scale;
         input [15:0] value;
         input [3:0]  amount;
         reg   [24:0] shifted;

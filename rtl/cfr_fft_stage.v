@@ -27,7 +27,7 @@ module cfr_fft_stage #(
     wire lower = position[STAGE];
 
     // round1 of u - v reaches 32768 at most, so sat16 only clamps from above
-    function [15:0] halve;
+    function automatic [15:0] halve;
         input [17:0] value;
         begin
             if (!value[17] && value[16]) begin

@@ -167,7 +167,7 @@ module cfr_fft_twiddle #(
     end
 
     // carry-propagate add, round15 and sat16
-    function [15:0] saturate;
+    function automatic [15:0] saturate;
         input [17:0] value;
         begin
             if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin

@@ -8,7 +8,7 @@ module cfr_lane_csa #(
 );
 
     // Wallace reduction by full adders, modulo 2^WIDTH, down to KEEP rows
-    function integer rows_after;
+    function automatic integer rows_after;
         input integer levels;
         integer count;
         integer level;
@@ -23,7 +23,7 @@ module cfr_lane_csa #(
         end
     endfunction
 
-    function integer level_count;
+    function automatic integer level_count;
         input integer limit;
         integer count;
         integer level;

@@ -7,7 +7,7 @@ module cfr_mac_csa #(
   output [WIDTH-1:0]      carry
 );
 
-  function integer rows_after(input integer start, input integer levels);
+  function automatic integer rows_after(input integer start, input integer levels);
     integer k;
     begin
       rows_after = start;
@@ -16,7 +16,7 @@ module cfr_mac_csa #(
     end
   endfunction
 
-  function integer level_count(input integer start);
+  function automatic integer level_count(input integer start);
     integer n;
     begin
       level_count = 0;

@@ -118,7 +118,7 @@ module cfr_seq_collect #(
   wire in_band = (out_index < 9'd144) | (out_index >= 9'd368);
   wire dist_take = en & out_valid & (o_rec[6:5] == DIST) & in_band;
   // word of tone 0 in the distortion grid of an antenna, 768 + 96 * (antenna / 2)
-  function [10:0] dist_base;
+  function automatic [10:0] dist_base;
     input [2:0] local_antenna;
     begin
       dist_base = 11'd768 + {1'b0, local_antenna, 7'd0} - {3'b000, local_antenna, 5'd0};

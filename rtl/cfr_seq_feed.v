@@ -43,7 +43,7 @@ module cfr_seq_feed #(
   localparam FWD = 2'd2;
   localparam QBITS = (QDEPTH > 8) ? 4 : 3;
 
-  function [8:0] reverse;
+  function automatic [8:0] reverse;
     input [8:0] x;
     integer b;
     begin
@@ -194,7 +194,7 @@ module cfr_seq_feed #(
   end
 
   // one-hot selects, so that the decoder starts a gate after the registers
-  function [38:0] pick;
+  function automatic [38:0] pick;
     input [233:0] all;
     input group;
     input [2:0] place;
@@ -273,7 +273,7 @@ module cfr_seq_feed #(
   assign ded = s1_ded;
 
   // X + round3(s * D) as two partial sums, then one add and saturation
-  function [39:0] partial;
+  function automatic [39:0] partial;
     input [15:0] x;
     input [15:0] d;
     input [3:0] s;
@@ -292,7 +292,7 @@ module cfr_seq_feed #(
     end
   endfunction
 
-  function [15:0] finish;
+  function automatic [15:0] finish;
     input [39:0] p;
     reg [20:0] sum;
     begin

@@ -45,7 +45,7 @@ module cfr_seq_sched #(
   localparam ZERO = 2'd3;
 
   // slot table: kind in 5:4, antenna index within the lane in 3:0
-  function [5:0] entry;
+  function automatic [5:0] entry;
     input [1:0] pass;
     input [5:0] slot;
     input lane;
@@ -75,7 +75,7 @@ module cfr_seq_sched #(
     end
   endfunction
 
-  function [3:0] overall;
+  function automatic [3:0] overall;
     input [3:0] index;
     input lane;
     begin

@@ -109,7 +109,7 @@ module cfr_status (
 
     assign status = {sticky, active_slot, slot_valid, busy, core_reset};
 
-    function [15:0] saturate;
+    function automatic [15:0] saturate;
         input [15:0] count;
         input [1:0]  step;
         reg   [16:0] sum;
