@@ -79,9 +79,13 @@ module cfr_coef_load #(
   // word assembly, four beats a word
   reg [71:0] assemble;
 
+  integer position;
+
   always @(posedge clk) begin
-    if (take_beat & ~word_done)
-      assemble[24*beat_count[1:0] +: 24] <= coef_tdata[23:0];
+    for (position = 0; position < 3; position = position + 1) begin
+      if (take_beat & ~word_done & (beat_count[1:0] == position))
+        assemble[24*position +: 24] <= coef_tdata[23:0];
+    end
   end
 
   // write buffer; reads win the macro, so a word may wait a cycle or two

@@ -72,6 +72,7 @@ module cfr_csr #(
     wire        write;
     wire        user_word;
     wire [1:0]  user;
+    integer     index;
     wire [31:0] mask;
     reg  [31:0] read_value;
 
@@ -162,11 +163,15 @@ module cfr_csr #(
                 default: begin
                 end
             endcase
-            if (user_word && !aw_word[0]) begin
-                user_mod[2 * user +: 2] <= (user_mod[2 * user +: 2] & ~mask[1:0]) | (w_data[1:0] & mask[1:0]);
-            end
-            if (user_word && aw_word[0]) begin
-                user_pref[32 * user +: 32] <= (user_pref[32 * user +: 32] & ~mask) | (w_data & mask);
+            // constant part-selects only; a variable one becomes a
+            // negative shift in some readers of the RTL
+            for (index = 0; index < 4; index = index + 1) begin
+                if (user_word && !aw_word[0] && user == index) begin
+                    user_mod[2 * index +: 2] <= (user_mod[2 * index +: 2] & ~mask[1:0]) | (w_data[1:0] & mask[1:0]);
+                end
+                if (user_word && aw_word[0] && user == index) begin
+                    user_pref[32 * index +: 32] <= (user_pref[32 * index +: 32] & ~mask) | (w_data & mask);
+                end
             end
         end
     end
