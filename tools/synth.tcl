@@ -53,6 +53,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 set cfr_scan_free 1
 read_sdc -read_dir /opt/signoff $sdc
 
+# the unit clock gates stay, also one whose enable is tied high: the tree and the equivalence proof pair them
+set_dont_touch [get_cells u_cg_*/u_icg]
+
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist -flat -paths $out/cfr.v
