@@ -4,7 +4,7 @@ include tools/tools.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan macros pins pdn scan place picture equivalence check early signoff-quick ci FORCE
+.PHONY: all synth floorplan macros pins pdn scan place picture equivalence check bumps bumps-check early ci FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -64,19 +64,24 @@ equivalence: $(BUILD)/equivalence.ok
 # floorplan and scan targets, then the same check on a copy with one memory turned R180, which must fail
 check: $(BUILD)/8_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)
-	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr.toml --check
 	sed -e '0,/fakeram7_2048x39 + FIXED \(.*\) FN/s//fakeram7_2048x39 + FIXED \1 S/' $(BUILD)/8_place.def > $(BUILD)/reports/bad.def
 	! python3 scripts/check_floorplan.py $(BUILD) $(BUILD)/reports/bad.def > $(BUILD)/reports/bad_check.txt
 	grep "^MISS orientation" $(BUILD)/reports/bad_check.txt
 
+# the bump array in the sign-off configuration, written from the power grid, and its check
+bumps: $(BUILD)/4_pdn.odb
+	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr.toml
+bumps-check: $(BUILD)/4_pdn.odb
+	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr.toml --check
+
 # sign-off's constraint and tap checks on the placed layout
 early: $(BUILD)/8_place.odb
-	signoff run signoff/cfr.toml --early $(BUILD)/8_place.def
+	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
 
 ci:
-	signoff run signoff/cfr.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
 	$(MAKE) place picture
-	signoff run signoff/cfr.toml --early $(BUILD)/8_place.def
+	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
 	$(MAKE) equivalence check
 
 FORCE:

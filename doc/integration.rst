@@ -3,14 +3,14 @@ Llanquihue-CFR integration
 
 ``cfr`` is delivered as one flat ASAP7 macro with its signal pins on M4 and
 M5 at the die edge and its supply pins on M9. This document gives what the
-chip around it must provide. Sizes are those of run 004 (runs table) and
+chip around it must provide. Sizes are those of run 006 (runs table) and
 follow the synthesized netlist, so they move with the RTL until the layout
 is frozen.
 
 Outline and pins
 ----------------
 
-The die is 361.908 by 242.730 um, and the core is inset by 2.16 um on
+The die is 361.800 by 242.730 um, and the core is inset by 2.16 um on
 every side. Every port has one pin, spread evenly along its span.
 
 .. list-table::
@@ -85,7 +85,7 @@ Test
 
 ``scan_en`` at 1 selects shift, in which both clock ports are driven by the
 tester in phase at up to 200 MHz. The 24 chains run from ``scan_in[i]`` to
-``scan_out[i]`` with 1,203 or 1,204 flops each (run 004). Chain 23 holds
+``scan_out[i]`` with 1,206 or 1,207 flops each (run 006). Chain 23 holds
 the ``clk_cfg`` flops first, then ``clk`` flops behind a lockup latch. Every
 chain shifts out what went in, without inversion, although the flops
 inside invert from stage to stage. Counting the flops of a chain from

@@ -607,13 +607,13 @@ the skew allowed between the two clock ports.
 Floorplan derivation
 --------------------
 
-The figures below come from the layout flow's reports of run 004 (runs
+The figures below come from the layout flow's reports of run 006 (runs
 table). The cell area is that of the synthesized netlist with every plain
-flop counted as its scan twin (25,328 um2), and the macros take 28,374 um2.
+flop counted as its scan twin (25,314 um2), and the macros take 28,374 um2.
 At 63% utilization and a width to height ratio of 1.5 the core is
-357.588 by 238.410 um, on whole sites and rows, and the die adds a margin
-of 2.16 um (eight rows) on each side, 361.908 by 242.730 um. After
-placement repair the standard cells take 26,712 um2, so cells, taps and
+357.480 by 238.410 um, on whole sites and rows, and the die adds a margin
+of 2.16 um (eight rows) on each side, 361.800 by 242.730 um. After
+placement repair the standard cells take 26,660 um2, so cells, taps and
 macros fill 64.6% of the core.
 
 The columns are set from west to east. The grid memories take their own
@@ -637,26 +637,26 @@ side.
      -
    * - lane 0 logic
      - 84.966
-     - 39.690
-     - 6,422
+     - 39.636
+     - 6,418
    * - west accumulators
-     - 124.656
+     - 124.602
      - 16.720
      -
    * - centre
-     - 141.376
+     - 141.322
      - 79.156
-     - 12,808
+     - 12,802
    * - east accumulators
-     - 220.532
+     - 220.478
      - 16.720
      -
    * - lane 1 logic
-     - 237.252
-     - 39.690
-     - 6,422
+     - 237.198
+     - 39.636
+     - 6,418
    * - lane 1 memories
-     - 276.942
+     - 276.834
      - 82.806
      -
 
@@ -678,7 +678,7 @@ vertically is covered by a placement blockage.
 
 The coefficient register file is fenced in an exclusive region of its cell
 area at a density of 0.55, centred in the centre column just below the
-coefficient memory (41.9 um square in run 004).
+coefficient memory (41.9 um square in run 006).
 
 The pins follow the interface table. Side edges carry their pins on M4 and
 the north and south edges on M5, the lowest layers that run across each

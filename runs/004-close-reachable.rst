@@ -6,8 +6,8 @@ the others and that the target looked out of reach. Those ends are the
 enables of the unit clock gates, which the placer times against the clock
 tree still to be built (``u_cg_coef.u_icg/ENA`` at -90 to -143 ps). With
 the repair told to go on closing the ends within reach, the failing
-endpoints fell from 384 to 2 on the same RTL. Run 004 is the flow of this
-commit on the RTL of design.json at the time.
+endpoints fell from 384 to 2 on the same RTL, the RTL of design.json at the
+time.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,6 @@ check passes: 15 macros in R0 or MY with their halos, three grid channels
 of 21.82 um, 24 chains of 1,203 or 1,204 flops traced through the nets,
 one lockup latch.
 
-.. image:: 004-close-reachable.png
 
 The unit clock-gate enables are not yet timed with a clock tree, so their
 margin is unknown until clock tree synthesis. Hold, routing, congestion and

@@ -3,3 +3,5 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,adders,as 001 with later lane edits,placement,-153.4,-153302.5,,,,55773,FAx1 barred and hand-written adders rebuilt; FAx1 barred alone gave -181.0
 003,repair-price,as 002,placement,-46.7,-5486.8,,,,55614,repair may spend 20% of area for 1% of period; a high-effort synthesis gave -94.7
 004,close-reachable,design.json of this commit,placement,-39.6,-54.7,,,,55086,repair goes on past the far clock-gate enables; the 003 settings gave -38.4 and -4176.3 on this RTL
+005,equivalence,as 004 with later RTL edits,placement,-70.2,-2662.0,,,,,unit clock gates kept by synthesis; placed netlist proved equal to the RTL
+006,unit-gates,design.json of this commit,placement,-26.8,-76.2,,,,55034,repair may copy late registers; placed netlist proved equal to the RTL
