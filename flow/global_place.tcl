@@ -3,8 +3,6 @@ open_stage 5_scan_swap
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-proc plain {name} { string map {\\ ""} $name }
-
 # register file fence, in the middle of the centre column under the coefficient memory
 set rf_cells {}
 set rf_area 0

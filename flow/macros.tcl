@@ -8,7 +8,6 @@ set x1 [dbu [$core xMax]]
 set y1 [dbu [$core yMax]]
 set height [expr {$y1 - $y0}]
 
-proc plain {name} { string map {\\ ""} $name }
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
 # macros by role, from instance names and masters

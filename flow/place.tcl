@@ -1,9 +1,6 @@
 source flow/settings.tcl
 open_stage 7_scan_stitch
-set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-proc plain {name} { string map {\\ ""} $name }
 
 hook repair
 

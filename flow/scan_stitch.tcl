@@ -5,8 +5,6 @@ set db [ord::get_db]
 set inverter [$db findMaster INVx2_ASAP7_75t_L]
 set lockup [$db findMaster DLLx1_ASAP7_75t_L]
 
-proc plain {name} { string map {\\ ""} $name }
-
 # the clock port behind a pin, through buffers, inverters and clock gates
 proc root {net} {
   global roots

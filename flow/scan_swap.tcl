@@ -5,8 +5,6 @@ set db [ord::get_db]
 set scan_en [$block findNet scan_en]
 if {$scan_en eq "NULL"} { error "no scan_en net" }
 
-proc plain {name} { string map {\\ ""} $name }
-
 # plain flops become their scan twins; every SDF has QN only, like the DFFHQN it replaces
 set swapped 0
 set kept {}

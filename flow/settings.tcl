@@ -80,6 +80,9 @@ proc save_stage {name} {
   write_def $build/$name.def
 }
 
+# database names escape the brackets of flattened instance paths
+proc plain {name} { string map {\\ ""} $name }
+
 proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 proc dbu {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
