@@ -47,6 +47,9 @@ engine output at the west to the hold register, which every unit reads.
 Synthesis estimated the netlist 84 ps short, with its worst path in the
 same divider.
 
+Of the 173,583 standard cells after placement 38.0% are LVT, 47.0% RVT and
+15.1% SLVT. The flops are LVT scan flops (28,951), behind 4,862 clock gates.
+
 The placed netlist of this run is proved equal to the RTL (run 005), the
 floorplan and scan check passes (81 items; 24 chains of 1,206 or 1,207
 flops, one lockup latch), and sign-off's early run passes its constraint
