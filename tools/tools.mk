@@ -17,3 +17,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 THREADS = 4
 export CFR_THREADS = $(THREADS)
 export CFR_HOOKS = tools/hooks
+
+# simulation: poppy, four-state, for the project's own benches
+SIMULATE = poppy sim --timescale 1ns/1ps
+SIMULATE_VERSION = poppy --version
+export SIMULATE
