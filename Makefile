@@ -4,7 +4,7 @@ include tools/tools.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan macros pins pdn scan place picture equivalence check bumps bumps-check early ci FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place picture equivalence check bumps bumps-check early ci FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -78,12 +78,24 @@ bumps-check: $(BUILD)/4_pdn.odb
 early: $(BUILD)/8_place.odb
 	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
 
+# reference model tests
+model-test:
+	python3 -m pytest model -q
+
+# four-state reset of the whole design: no control output unknown after reset
+reset-check:
+	@mkdir -p build/checks
+	python3 tests/unit/top/files.py tests/unit/top/cfr_reset_tb.sv > build/checks/reset.f
+	$(SIMULATE) -f build/checks/reset.f --top cfr_reset_tb --seed 1 > build/checks/reset.log 2>&1 || { tail -20 build/checks/reset.log; exit 1; }
+	grep "PASS cfr_reset_tb" build/checks/reset.log
+
 ci:
-	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) model-test reset-check
+	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) place picture
 	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
 	$(MAKE) equivalence check
-	@echo "sign-off bench, flow through placement, early sign-off, equivalence and floorplan check all passed"
-	@echo "ci: 5 passed, 0 failed"
+	@echo "model tests, reset check, sign-off bench and mutants, flow through placement, early sign-off, equivalence and floorplan check all passed"
+	@echo "ci: 7 passed, 0 failed"
 
 FORCE:

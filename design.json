@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/cfr_func.sdc",
-      "constraints/cfr_shift.sdc"
+      "constraints/cfr_func.sdc"
     ]
   },
   "goal": {
