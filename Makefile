@@ -1,5 +1,6 @@
 include flow/config.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c

@@ -1,0 +1,1 @@
+# the project's own checks of what sign-off does not measure
