@@ -32,8 +32,9 @@ First review
        pipelined behind the last distortion, no stagger in the final pass.
        Slots of 16 + 512 cycles, the gap covering the engine and clipper
        pipeline (plan, Schedule).
-     - ``model/schedule.py`` cycle count per symbol; ``+test=workload``
-       figure ``symbol_cycles`` against the goal of 26,000.
+     - ``model/schedule.py`` cycle count per symbol (25,185);
+       ``+test=workload`` figure ``symbol_cycles`` (25,190) against the
+       goal of 26,000.
    * - 2
      - A one-cycle stall of lane 0 puts a read and a write on one
        single-port accumulator macro in the same cycle and shifts its last
@@ -112,8 +113,9 @@ First review
      - minor
      - Budget unit at 17,000 cells, about 92,000 in all, up to 8,000 hold
        buffers after layout, core about 320 by 213 um.
-     - Cell count by unit at the first synthesis; utilization from the
-       floorplan check on the placed design.
+     - Cell count by unit at the first synthesis (run 001: 131,487 cells,
+       149,895 after the adders were rebuilt, far above the estimate);
+       utilization 64.6% on the placed design (run 006).
    * - 10
      - The 256x128 macros have all pins on one vertical edge, so they
        cannot face a MAC array below them, and a north row of five macros
@@ -122,8 +124,8 @@ First review
      - Accumulator pairs stacked on either side of the MAC array with pins
        facing it, the coefficient memory at the north edge, channel widths
        derived from pins and hold buffers.
-     - The floorplan script and the congestion map of the first placement
-       run (runs/).
+     - The floorplan script (run 006); open: the congestion map of the
+       placed design.
    * - 11
      - With ``scan_en`` held at 1 the timer passes no edge through a
        gate's test enable, so shift-mode hold repair never sees the gated
@@ -175,9 +177,9 @@ Second review
      - Two more flops after each synchronizer, so assertion is aligned to
        the clock; every synchronous reset, gate override and mask is driven
        from the last one.
-     - ``+test=reset_core`` and ``+test=reset_cfg`` assert each reset
-       between clock edges and check that no output changes outside a
-       clock edge.
+     - Every bench run checks that no handshake output changes between
+       clock edges; ``+test=reset_core`` and ``+test=reset_cfg`` assert
+       each reset a quarter period after an edge.
    * - 16
      - After ``rst_n`` alone the core's edge detector returns to 0 while
        the bank's toggle stays at 1, so the core sees a new command (for
