@@ -7,7 +7,8 @@ LAYOUT = laypnr -exit
 LAYOUT_VERSION = laypnr -version
 
 # equivalence: eqcheck, through its job script
-PROVE = tools/eqcheck.sh
+PROVE_SCRIPT = tools/eqcheck.sh
+PROVE = $(PROVE_SCRIPT)
 PROVE_VERSION = eqcheck --version
 
 # pictures: OpenROAD's own viewer, off screen
@@ -22,3 +23,6 @@ export CFR_HOOKS = tools/hooks
 SIMULATE = poppy sim --timescale 1ns/1ps
 SIMULATE_VERSION = poppy --version
 export SIMULATE
+
+# GDS merge: KLayout's Python module, with the Python that carries it
+MERGE = $(or $(PYTHON_EXE),python3)
