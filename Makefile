@@ -5,7 +5,7 @@ include scripts/checks.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place picture equivalence check bumps bumps-check early ci FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route finish gds congestion clock-check clock-check-routed picture equivalence check bumps bumps-check early ci FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -44,12 +44,37 @@ $(eval $(call stage,5_scan_swap,$(BUILD)/4_pdn.odb,scan_swap))
 $(eval $(call stage,6_global_place,$(BUILD)/5_scan_swap.odb,global_place))
 $(eval $(call stage,7_scan_stitch,$(BUILD)/6_global_place.odb,scan_stitch))
 $(eval $(call stage,8_place,$(BUILD)/7_scan_stitch.odb,place))
+$(eval $(call stage,9_cts,$(BUILD)/8_place.odb,cts))
+$(eval $(call stage,10_route_global,$(BUILD)/9_cts.odb,route_global))
+$(eval $(call stage,11_route_detail,$(BUILD)/10_route_global.odb,route_detail))
+$(eval $(call stage,12_finish,$(BUILD)/11_route_detail.odb,finish))
 
 floorplan: $(BUILD)/2_macros.odb
 pins: $(BUILD)/3_pins.odb
 pdn: $(BUILD)/4_pdn.odb
 scan: $(BUILD)/7_scan_stitch.odb
 place: $(BUILD)/8_place.odb
+cts: $(BUILD)/9_cts.odb
+route_global: $(BUILD)/10_route_global.odb
+route: $(BUILD)/11_route_detail.odb
+finish: $(BUILD)/12_finish.odb
+gds: $(BUILD)/cfr.gds
+
+# congestion of the placed layout by a global route on it, and its picture
+congestion: $(BUILD)/8_place.odb flow/congestion.tcl flow/congestion_picture.tcl
+	$(LAYOUT) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || { tail -20 $(BUILD)/congestion.log; exit 1; }
+	$(PICTURE) flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1 || { tail -20 $(BUILD)/congestion_picture.log; exit 1; }
+	python3 scripts/thumbnail.py $(BUILD)/reports/congestion_place_full.png $(BUILD)/reports/congestion_place.png
+
+# the finished layout merged with the cells' own layouts
+$(BUILD)/cfr.gds: $(BUILD)/12_finish.odb flow/gds.py
+	$(MERGE) flow/gds.py $(BUILD)/12_finish.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+# insertion delay and skew of both trees at SS, TT and FF, after the tree and after routing
+clock-check: $(BUILD)/9_cts.odb
+	python3 scripts/clock_tree.py --stage 9_cts --layout "$(LAYOUT)"
+clock-check-routed: $(BUILD)/12_finish.odb
+	python3 scripts/clock_tree.py --stage 12_finish --parasitics extracted --layout "$(LAYOUT)"
 
 # picture of the placed layout
 $(BUILD)/reports/place.png: $(BUILD)/8_place.odb flow/picture.tcl
@@ -58,7 +83,7 @@ $(BUILD)/reports/place.png: $(BUILD)/8_place.odb flow/picture.tcl
 picture: $(BUILD)/reports/place.png
 
 # the placed netlist against the RTL
-$(BUILD)/equivalence.ok: $(BUILD)/8_place.odb $(RTL) tools/eqcheck.sh
+$(BUILD)/equivalence.ok: $(BUILD)/8_place.odb $(RTL) $(PROVE_SCRIPT)
 	$(PROVE) $(BUILD) && touch $@
 equivalence: $(BUILD)/equivalence.ok
 
