@@ -302,6 +302,167 @@ module cfr_tb;
     $display("case %s: %0d symbols", name, symbols);
   endtask
 
+  // symbols with tone 144 alone
+  // Tone 144 is bin 0, where every twiddle is W(0). Its inverse transform is
+  // a constant, the clipper's residual of a constant is a constant, and the
+  // forward transform of that is bin 0 alone, so the bench works such a
+  // symbol out one sample an antenna.
+  localparam int TONE_BEAT = 72;
+
+  longint tone_grid [16][2];
+  longint tone_coef [16][4][2];
+
+  function automatic longint sat16(longint value);
+    return (value > 32767) ? 32767 : (value < -32768) ? -32768 : value;
+  endfunction
+
+  function automatic longint round_shift(longint value, int bits);
+    return (value + (longint'(1) << (bits - 1))) >>> bits;
+  endfunction
+
+  // nine butterflies against zero
+  function automatic longint halve9(longint value);
+    for (int stage = 0; stage < 9; stage++) value = (value + 1) >>> 1;
+    return value;
+  endfunction
+
+  function automatic longint isqrt(longint value);
+    longint root = 0;
+    for (int b = 16; b >= 0; b--)
+      if ((root + (longint'(1) << b)) * (root + (longint'(1) << b)) <= value) root += longint'(1) << b;
+    return root;
+  endfunction
+
+  function automatic longint user_budget(logic [31:0] pref, logic [1:0] mod);
+    longint k [4] = '{2007, 1024, 419, 80};
+    return (longint'(pref) * k[mod]) >>> 16;
+  endfunction
+
+  // one iteration on tone 144, returning its tone scale
+  longint tone_work [16][2];
+  longint tone_dist [16][2];
+  longint tone_cumulative [4][2];
+  longint tone_error [4][2];
+
+  function automatic int tone_iteration(int s);
+    longint clip_level;
+    int gain;
+    int scale;
+    clip_level = longint'(settings[10 * s][15:0]);
+    gain = (settings[10 * s + 1][3:0] > 9) ? 9 : int'(settings[10 * s + 1][3:0]);
+
+    for (int a = 0; a < 16; a++) begin
+      longint x [2];
+      longint y;
+      longint magnitude;
+      for (int p = 0; p < 2; p++) x[p] = halve9(tone_work[a][p]);
+      magnitude = isqrt(x[0] * x[0] + x[1] * x[1]);
+      for (int p = 0; p < 2; p++) begin
+        y = x[p];
+        if (magnitude > clip_level)
+          y = sat16(round_shift(x[p] * ((((clip_level << 16) / magnitude) + 1) >>> 1), 15));
+        tone_dist[a][p] = sat16(sat16((y - x[p]) * (longint'(1) << gain)) * (longint'(1) << (9 - gain)));
+      end
+    end
+
+    for (int u = 0; u < 4; u++) begin
+      for (int a = 0; a < 16; a++) begin
+        longint term [2];
+        term[0] = sat16(round_shift(tone_dist[a][0] * tone_coef[a][u][0] - tone_dist[a][1] * tone_coef[a][u][1], 11));
+        term[1] = sat16(round_shift(tone_dist[a][0] * tone_coef[a][u][1] + tone_dist[a][1] * tone_coef[a][u][0], 11));
+        for (int p = 0; p < 2; p++) tone_error[u][p] = (a == 0) ? term[p] : sat16(tone_error[u][p] + term[p]);
+      end
+    end
+
+    scale = 0;
+    for (int step = 0; step <= 8; step++) begin
+      bit passes = 1;
+      for (int u = 0; u < 4; u++) begin
+        longint m0 = tone_cumulative[u][0];
+        longint m1 = tone_cumulative[u][1];
+        longint e0 = tone_error[u][0];
+        longint e1 = tone_error[u][1];
+        if (64 * (m0 * m0 + m1 * m1) + 16 * step * (m0 * e0 + m1 * e1) + step * step * (e0 * e0 + e1 * e1)
+            > 64 * user_budget(settings[10 * s + 6 + u], settings[10 * s + 2 + u][1:0]))
+          passes = 0;
+      end
+      if (passes) scale = step;
+    end
+
+    for (int u = 0; u < 4; u++)
+      for (int p = 0; p < 2; p++)
+        tone_cumulative[u][p] = sat16(tone_cumulative[u][p] + round_shift(scale * tone_error[u][p], 3));
+    for (int a = 0; a < 16; a++)
+      for (int p = 0; p < 2; p++) tone_work[a][p] = sat16(tone_work[a][p] + round_shift(scale * tone_dist[a][p], 3));
+    return scale;
+  endfunction
+
+  // symbol s into the sources and the expected output, from tone_grid,
+  // tone_coef (group 3, which holds tone 144) and settings
+  longint first_error [4][2];
+
+  function automatic void tone_symbol(int s, output int scales [2]);
+    tone_work = tone_grid;
+    for (int u = 0; u < 4; u++) tone_cumulative[u] = '{0, 0};
+    for (int i = 0; i < 2; i++) begin
+      scales[i] = tone_iteration(s);
+      if (i == 0) first_error = tone_error;
+    end
+
+    for (int a = 0; a < 16; a++) begin
+      logic [31:0] sample;
+      sample = {16'(halve9(tone_work[a][1])), 16'(halve9(tone_work[a][0]))};
+      for (int t = 0; t < GRID_BEATS / 16; t++)
+        u_grid.mem[GRID_BEATS * s + 144 * a + t] =
+          (t == TONE_BEAT) ? {32'd0, 16'(tone_grid[a][1]), 16'(tone_grid[a][0])} : 64'd0;
+      for (int g = 0; g < 6; g++)
+        for (int u = 0; u < 4; u++)
+          u_coef.mem[SET_BEATS * s + 24 * a + 4 * g + u] =
+            (g == 3) ? {8'd0, 12'(tone_coef[a][u][1]), 12'(tone_coef[a][u][0])} : 32'd0;
+      for (int t = 0; t < SYMBOL_BEATS / 16; t++) u_sink.expected[SYMBOL_BEATS * s + 256 * a + t] = {sample, sample};
+    end
+  endfunction
+
+  // Budget edge. Six antennas clip to a bin 0 of (32767, D) whose projection
+  // for user 1 lies within 64 of a round11 step in I (pI 960 to 1023), and
+  // user 1's error is (0, eQ). Its budget is set so that scale 7 passes with
+  // equality, so one LSB more error in any of those products gives scale 6.
+  task automatic budget_edge(input int s);
+    // a sized cast of a signed number keeps its sign, so the antennas stay
+    // apart as unsigned indices (4'(9) would index -7)
+    logic [3:0] antenna [6] = '{0, 3, 6, 9, 12, 15};
+    longint chosen [6][4] = '{'{-32768, 9216, 2, -7}, '{-32768, 24064, 25, -34}, '{-32768, 4608, 11, -78},
+                              '{-32768, -3584, 16, 146}, '{-32768, 13824, 38, -90}, '{-32768, -4608, 2, 14}};
+    int scales [2];
+    longint energy;
+    for (int a = 0; a < 16; a++) begin
+      tone_grid[a] = '{1111 * a - 9000, 7000 - 1717 * a};
+      for (int u = 0; u < 4; u++) tone_coef[a][u] = '{0, 0};
+    end
+    foreach (chosen[i]) begin
+      tone_grid[antenna[i]] = '{chosen[i][0], chosen[i][1]};
+      tone_coef[antenna[i]][1] = '{chosen[i][2], chosen[i][3]};
+    end
+    settings[10 * s] = 0;
+    settings[10 * s + 1] = 9;
+    for (int u = 0; u < 4; u++) begin
+      settings[10 * s + 2 + u] = 1;
+      settings[10 * s + 6 + u] = 0;
+    end
+
+    // a first pass gives user 1's error, from which its budget follows
+    tone_symbol(s, scales);
+    energy = first_error[1][0] * first_error[1][0] + first_error[1][1] * first_error[1][1];
+    if (first_error[1][0] != 0 || (49 * energy) % 64 != 0)
+      fail($sformatf("budget edge: user 1 error (%0d, %0d) allows no exact budget", first_error[1][0], first_error[1][1]));
+    // K is 1024 for 16QAM, so the budget is Pref / 64
+    settings[10 * s + 7] = 32'(49 * energy);
+    tone_symbol(s, scales);
+    if (scales[0] != 7) fail($sformatf("budget edge: scale %0d in the first iteration, 7 intended", scales[0]));
+    $display("budget edge: user 1 error (%0d, %0d), budget %0d, scales %0d and %0d", first_error[1][0],
+             first_error[1][1], 49 * energy / 64, scales[0], scales[1]);
+  endtask
+
   // registers
   logic [31:0] shadow [0:23];
 
@@ -574,6 +735,16 @@ module cfr_tb;
 
   task automatic test_case(input string name);
     load_case(name);
+    power_on();
+    u_coef.junk_mask = 32'hFF00_0000;
+    for (int s = 0; s < symbols; s++) expect_symbol(s);
+    run_symbols(0);
+  endtask
+
+  task automatic test_budget();
+    load_case("budget");
+    budget_edge(symbols);
+    symbols++;
     power_on();
     u_coef.junk_mask = 32'hFF00_0000;
     for (int s = 0; s < symbols; s++) expect_symbol(s);
@@ -1144,7 +1315,7 @@ module cfr_tb;
       "reset_cfg":  limit = 90000;
       "stalls":     limit = 120000;
       "swap":       limit = 110000;
-      "budget":     limit = 50000;
+      "budget":     limit = 80000;
       "saturation": limit = 50000;
       "residual":   limit = 80000;
       "secded":     limit = 80000;
@@ -1174,7 +1345,7 @@ module cfr_tb;
       "reset_cfg":  test_reset_cfg();
       "stalls":     test_stalls();
       "swap":       test_swap();
-      "budget":     test_case("budget");
+      "budget":     test_budget();
       "saturation": test_case("saturation");
       "residual":   test_case("residual");
       "secded":     test_secded();
