@@ -34,10 +34,27 @@ set place_density 0.60
 set rf_fence_density 0.55
 set scan_chains 24
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set unit_gates {u_cg_*}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set memory_delay_buffer BUFx8_ASAP7_75t_L
+set coef_gate_delay 15
+set clock_balance_tolerance 8
+set hold_margin 5
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
+set route_adjustment {M2 0.15 M3 0.15 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+set route_threads 8
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 set_thread_count $threads
 
@@ -49,14 +66,21 @@ proc read_views {} {
   read_timing_views
 }
 
-proc read_timing_views {} {
+# SS alone up to placement; later stages name their corners (ss, tt, ff)
+proc read_timing_views {{corners {}}} {
   global platform macro_masters
   set lib $platform/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} { read_liberty [glob $lib/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] }
-    read_liberty $lib/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  if {$corners ne {}} { define_corners {*}$corners }
+  foreach corner [expr {$corners eq {} ? {ss} : $corners}] {
+    set tag [string toupper $corner]
+    set option [expr {$corners eq {} ? {} : [list -corner $corner]}]
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} { read_liberty {*}$option [glob $lib/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz] }
+      read_liberty {*}$option $lib/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    # the memories have typical views only
+    foreach macro $macro_masters { read_liberty {*}$option $lib/$macro.lib }
   }
-  foreach macro $macro_masters { read_liberty $lib/$macro.lib }
 }
 
 proc read_constraints {} {
@@ -67,9 +91,9 @@ proc read_constraints {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL}
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners {}}} {
   global build
-  read_timing_views
+  read_timing_views $corners
   read_db $build/$name.odb
   read_constraints
 }
