@@ -26,3 +26,6 @@ export SIMULATE
 
 # GDS merge: KLayout's Python module, with the Python that carries it
 MERGE = $(or $(PYTHON_EXE),python3)
+
+# congestion map: the viewer's heat maps need its window, off screen
+HEATMAP = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
