@@ -5,7 +5,7 @@ include scripts/checks.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route finish gds congestion clock-check clock-check-routed picture equivalence check bumps bumps-check early ci FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route finish gds congestion clock-check clock-check-routed picture picture-route equivalence check bumps bumps-check early ci FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -63,8 +63,14 @@ gds: $(BUILD)/cfr.gds
 # congestion of the placed layout by a global route on it, and its picture
 congestion: $(BUILD)/8_place.odb flow/congestion.tcl flow/congestion_picture.tcl
 	$(LAYOUT) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || { tail -20 $(BUILD)/congestion.log; exit 1; }
-	$(PICTURE) flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1 || { tail -20 $(BUILD)/congestion_picture.log; exit 1; }
+	$(HEATMAP) flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1 || { tail -20 $(BUILD)/congestion_picture.log; exit 1; }
 	python3 scripts/thumbnail.py $(BUILD)/reports/congestion_place_full.png $(BUILD)/reports/congestion_place.png
+
+# picture of the routed layout
+$(BUILD)/reports/route.png: $(BUILD)/11_route_detail.odb flow/picture_route.tcl
+	$(PICTURE) flow/picture_route.tcl > $(BUILD)/picture_route.log 2>&1 || { tail -20 $(BUILD)/picture_route.log; exit 1; }
+	python3 scripts/thumbnail.py $(BUILD)/reports/route_full.png $@
+picture-route: $(BUILD)/reports/route.png
 
 # the finished layout merged with the cells' own layouts
 $(BUILD)/cfr.gds: $(BUILD)/12_finish.odb flow/gds.py

@@ -106,10 +106,28 @@ set column_x(grid_east) $x
 
 proc down {value origin grid} { expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid} }
 proc up {value origin grid} { expr {$origin + ceil(($value - $origin) / $grid - 1e-6) * $grid} }
+# the router reaches a memory's M4 pins only on M4 tracks, so a memory off them moves down by under a track
+proc on_track {inst} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift [expr {($middle - $origin) % $pitch}]
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y - $shift}]
+    return
+  }
+}
 proc put {role x y orient} {
   set inst $::memory($role)
   $inst setOrient $orient
   $inst setLocation [um [down $x $::x0 0.054]] [um [down $y $::y0 $::row_height]]
+  on_track $inst
   $inst setPlacementStatus FIRM
 }
 proc west {role} { dbu [[$::memory($role) getBBox] xMin] }

@@ -42,7 +42,7 @@ set clock_max_skew 40
 set unit_gates {u_cg_*}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set memory_delay_buffer BUFx8_ASAP7_75t_L
-set coef_gate_delay 15
+set coef_gate_delay 8
 set clock_balance_tolerance 8
 set hold_margin 5
 
@@ -50,11 +50,11 @@ set hold_margin 5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
-set route_adjustment {M2 0.15 M3 0.15 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+set route_adjustment {M2 0.10 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 set route_threads 8
 
 # finishing
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
 set_thread_count $threads
 
@@ -75,7 +75,8 @@ proc read_timing_views {{corners {}}} {
     set tag [string toupper $corner]
     set option [expr {$corners eq {} ? {} : [list -corner $corner]}]
     foreach vt {LVT RVT SLVT} {
-      foreach group {AO INVBUF OA SIMPLE} { read_liberty {*}$option [glob $lib/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz] }
+      # some corners ship a later issue of a group beside the platform's own, which is the first by name
+      foreach group {AO INVBUF OA SIMPLE} { read_liberty {*}$option [lindex [lsort [glob $lib/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0] }
       read_liberty {*}$option $lib/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     # the memories have typical views only

@@ -7,7 +7,7 @@ set_thread_count 1
 set ::clock_tree_built 1
 open_stage $stage [list $corner]
 if {$parasitics eq "extracted"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
