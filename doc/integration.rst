@@ -58,6 +58,28 @@ paths between the two domains are timed as synchronous with only that
 allowance. Each clock is driven at its pin by a cell no stronger than
 ``BUFx2_ASAP7_75t_R``.
 
+Inside the macro both clocks reach their registers after the insertion
+delays below, taken from the extracted layout of run 008 (runs table) as the
+latest derated arrival at a register or memory clock pin. ``clk_cfg`` is
+balanced to ``clk`` inside the macro, so the chip balances the two ports to
+each other and not to these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (ps)
+     - ``clk_cfg`` (ps)
+   * - SS
+     - 390
+     - 374
+   * - TT
+     - 289
+     - 271
+   * - FF
+     - 234
+     - 212
+
 Port budgets count from the mean clock arrival at the registers inside the
 macro. Inputs may arrive up to 45% of the ``clk`` period after the edge
 (grid stream and ``out_tready``), 50% (coefficient stream) or 50% of the

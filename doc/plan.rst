@@ -614,7 +614,8 @@ At 63% utilization and a width to height ratio of 1.5 the core is
 357.480 by 238.410 um, on whole sites and rows, and the die adds a margin
 of 2.16 um (eight rows) on each side, 361.800 by 242.730 um. After
 placement repair the standard cells take 26,660 um2, so cells, taps and
-macros fill 64.6% of the core.
+macros fill 64.6% of the core. The clock tree and the hold buffers of
+run 008 bring the cells to 28,636 um2 and the fill of the core to 67%.
 
 The columns are set from west to east. The grid memories take their own
 widths and the accumulator columns the width of a 256x128 macro. The rest
@@ -669,6 +670,11 @@ memories stand on the south edge of each lane column, stacked, with their
 backs to the accumulator column and their pins facing the lane. The
 coefficient memory stands against the north edge in the middle of the
 centre.
+
+A memory whose M4 pins would lie between M4 tracks is moved down by less
+than one track (0.048 um), because the router reaches those pins only on
+tracks. In run 008 the accumulators and the coefficient memory moved by
+0.042 um and the two smaller delay memories by 0.006 um.
 
 Every memory has a halo of 2.16 um on its pin edge and 1.08 um on the
 other edges. Rows are cut around the macros by the 1.08 um halo, and row
@@ -739,9 +745,31 @@ runs each step.
    * - placement
      - ``flow/place.tcl``
      - port buffers, design and setup repair, legal placement, reports
+   * - clock tree
+     - ``flow/cts.tcl``
+     - unit gates at the core centre, both trees, memory clocks and
+       ``clk_cfg`` balanced to the ``clk`` registers, port budgets read
+       again, setup and hold repair
+   * - global route
+     - ``flow/route_global.tcl``
+     - M2 to M7, repair on routed wires, antenna check, route guides
+   * - detailed route
+     - ``flow/route_detail.tcl``
+     - eight threads, violation report
+   * - finish
+     - ``flow/finish.tcl``
+     - fill around the taps, extraction and final timing at SS and FF
+   * - GDS
+     - ``flow/gds.py``
+     - the finished DEF merged with the cells' own layouts
 
 ``make synth floorplan place`` runs the stages through placement and
-``make picture`` draws the placed layout. ``make equivalence`` proves the
+``make picture`` draws the placed layout. ``make cts``, ``route_global``,
+``route``, ``finish`` and ``gds`` take it on to the GDS, ``make congestion``
+routes the placed layout globally and draws the router's congestion map,
+and ``make clock-check`` (``clock-check-routed`` on the extracted layout)
+measures both trees at SS, TT and FF against the limits of Clock, power and
+test. ``make equivalence`` proves the
 placed netlist equal to the RTL with ``scan_en`` held at 0, ``make check``
 holds the layout to the floorplan and scan targets, ``make early`` runs
 sign-off's constraint and tap checks on the placed layout, and ``make ci``
@@ -762,3 +790,30 @@ inverter before its ``scan_out``, and every chain then shifts out what it
 was given. No chain ends on a reset synchronizer. The chains are listed in
 ``build/flow/reports/scan_chains.txt`` for the tester and the scan flush.
 ``scan_en`` gets its buffer tree from the placement repair.
+
+The six unit clock gates are moved to the core centre before the tree is
+built, and the tree is built from the two clock ports with LVT buffers
+(``BUFx24`` at the root) and clock wires estimated on M5. The memory clock
+pins are taken off their nets while the tree is built, because the builder
+would otherwise give the memories a tree of their own. Each memory then gets
+a buffer of its own fed one level above the register leaf nearest to it, and
+strong buffers are added in front of it until it arrives with the mean of
+the ``clk`` registers. ``clk_cfg`` gets a chain of ``BUFx2`` at its port
+until its registers arrive with the ``clk`` registers, since the builder
+times the two trees apart.
+
+A gate at the root closes its enable almost a whole insertion delay before
+the registers that launch it, and the enable of ``u_cg_coef`` comes straight
+from ``coef_tvalid`` with half the period as its input budget. Its clock
+therefore passes eight ``BUFx2`` before it reaches the gate, and the builder
+shortens the tree below by as much. More delay there lengthens the whole
+tree (run 008). The setup repair that follows may also delay unit gates a
+little for their enables.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so the
+port budgets count from the built tree, and setup and then hold are repaired
+with ``scan_en`` free and 5 ps of hold margin at FF. Global routing uses M2
+to M7 with capacity held back by 15% on M3 and 10% on the other layers, the
+figures that left no overflow after the tree (runs 007 and 008), and it
+stops the stage if any edge overflows. The technology LEF has no antenna rules, so
+the antenna check finds nothing by construction.
