@@ -136,15 +136,18 @@ proc east {role} { up [dbu [[$::memory($role) getBBox] xMax]] $::x0 0.054 }
 # lane 0 memories: 0 and 1 face each other across the channel, 2 faces the lane
 put grid0 $x0 $y0 MY
 put grid1 [expr {[east grid0] + $channel}] $y0 R0
-put grid2 [east grid1] $y0 MY
+# back to back, a gap under a site would leave the two memories' M4 shapes too close
+put grid2 [expr {[east grid1] + 0.054}] $y0 MY
 
 # lane 1 memories, mirrored
 put grid5 [expr {$x1 - [width grid5]}] $y0 R0
 put grid4 [expr {[west grid5] - $channel - [width grid4]}] $y0 MY
-put grid3 [expr {[west grid4] - [width grid3]}] $y0 R0
+put grid3 [expr {[west grid4] - [width grid3] - 0.054}] $y0 R0
 
 # delay memories stacked at the south end of each lane, backs against the accumulator column, pins facing the lane
-put d256_0 [expr {$column_x(acc0) - [width d256_0]}] $y0 R0
+# at the column edge the router found no way into lane 0's larger delay memory that kept clear of its own
+# supply shapes; one site west it routes clean
+put d256_0 [expr {$column_x(acc0) - [width d256_0] - 0.054}] $y0 R0
 put d128_0 [expr {$column_x(acc0) - [width d128_0]}] [up [expr {$y0 + [tall d256_0]}] $y0 $row_height] R0
 put d256_1 [up [expr {$column_x(acc1) + $acc_width}] $x0 0.054] $y0 MY
 put d128_1 [up [expr {$column_x(acc1) + $acc_width}] $x0 0.054] [up [expr {$y0 + [tall d256_1]}] $y0 $row_height] MY
