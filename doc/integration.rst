@@ -71,14 +71,14 @@ each other and not to these figures.
      - ``clk`` (ps)
      - ``clk_cfg`` (ps)
    * - SS
-     - 390
-     - 374
+     - 402
+     - 393
    * - TT
-     - 289
-     - 271
+     - 299
+     - 285
    * - FF
-     - 234
-     - 212
+     - 245
+     - 224
 
 Port budgets count from the mean clock arrival at the registers inside the
 macro. Inputs may arrive up to 45% of the ``clk`` period after the edge

@@ -615,7 +615,7 @@ At 63% utilization and a width to height ratio of 1.5 the core is
 of 2.16 um (eight rows) on each side, 361.800 by 242.730 um. After
 placement repair the standard cells take 26,660 um2, so cells, taps and
 macros fill 64.6% of the core. The clock tree and the hold buffers of
-run 008 bring the cells to 28,636 um2 and the fill of the core to 67%.
+run 008 bring the cells to 28,885 um2 and the fill of the core to 67%.
 
 The columns are set from west to east. The grid memories take their own
 widths and the accumulator columns the width of a 256x128 macro. The rest
@@ -674,7 +674,10 @@ centre.
 A memory whose M4 pins would lie between M4 tracks is moved down by less
 than one track (0.048 um), because the router reaches those pins only on
 tracks. In run 008 the accumulators and the coefficient memory moved by
-0.042 um and the two smaller delay memories by 0.006 um.
+0.042 um and the two smaller delay memories by 0.006 um. Lane 0's larger
+delay memory stands one site (0.054 um) west of the column edge, where the
+router could not reach its pins, and the back-to-back grid memories stand
+one site apart, since a gap under a site leaves their M4 shapes too close.
 
 Every memory has a halo of 2.16 um on its pin edge and 1.08 um on the
 other edges. Rows are cut around the macros by the 1.08 um halo, and row

@@ -17,8 +17,8 @@ overflow to zero on the same placement. After the clock tree they still
 left 3 edges over on M2 and M4, so those two layers went down to 10%
 (run 008), and the route below uses the final values.
 
-After the memories were moved onto the M4 tracks (run 008), the placement
-came out slightly different, and the same route gives:
+The memories were then moved for the router (run 008), which gave a
+slightly different placement. The same route on the final placement gives:
 
 .. list-table::
    :header-rows: 1
@@ -29,52 +29,49 @@ came out slightly different, and the same route gives:
      - usage
      - edges over
    * - M2
-     - 1,666,726
-     - 183,895
-     - 11.0%
+     - 1,667,746
+     - 189,757
+     - 11.4%
      - 0
    * - M3
-     - 2,245,446
-     - 442,833
-     - 19.7%
+     - 2,245,414
+     - 434,305
+     - 19.3%
      - 0
    * - M4
-     - 1,736,966
-     - 312,166
-     - 18.0%
+     - 1,736,960
+     - 326,425
+     - 18.8%
      - 0
    * - M5
      - 2,436,864
-     - 195,673
-     - 8.0%
+     - 182,796
+     - 7.5%
      - 0
    * - M6
      - 1,954,497
-     - 313,188
-     - 16.0%
-     - 1
+     - 337,947
+     - 17.3%
+     - 0
    * - M7
      - 1,987,549
-     - 217,687
-     - 11.0%
+     - 203,079
+     - 10.2%
      - 0
 
 ::
 
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (124.3, 159.6) (126.5, 161.9) um: 123% of what detailed routing can fill; 0.9% of the die is above 100%.
-    [INFO GRT-0018] Total wirelength: 1257741 um
+    [INFO GRT-9011] Tightest area (124.3, 169.9) (126.5, 172.1) um: 121% of what detailed routing can fill; 0.9% of the die is above 100%.
+    [INFO GRT-0018] Total wirelength: 1263566 um
 
-The one edge is over the adjusted capacity only. The tightest spot is the
-corner of the west accumulator column where ``u_acc_cur[0]`` meets
-``u_acc_cum[0]`` on their back edge, a 2 um square of gcells. The channel
+The tightest spot is on the back edge of the west accumulator column, a
+2 um square of gcells between the two accumulator memories. The channel
 between ``u_grid_mem[0]`` and ``u_grid_mem[1]`` and the channels beside the
 delay memories show no hot spot, so the channel widths of the floorplan
-derivation hold. The register file's fence is the busiest area of the
-core (dark in the picture), as its read ports fan out to the four MAC
-lanes.
+derivation hold. The register file's fence is the busiest area of the core
+(dark in the picture), as its read ports fan out to the four MAC lanes.
 
 .. image:: 007-congestion.png
 
-Not checked here: whether the detailed router can finish the 123% spot,
-which is left to run 008.
+The detailed router later finished this layout without a violation
+(run 008).

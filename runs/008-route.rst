@@ -4,24 +4,25 @@
 The placed layout was taken through the clock tree, global and detailed
 routing, fill and the GDS merge (``make gds``). Synthesis ran again on the
 RTL of this commit, and its netlist gave the placement of run 006 again
-(-26.8 ps) before the memories moved. All stages ran in 7 min 50 s from the
-floorplan, on four threads and eight in detailed routing.
+(-26.8 ps) before the memories moved. The last run of the stages took
+9 min 10 s from the macro stage on, on four threads and eight in detailed
+routing.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - wall time
-   * - floorplan to placement
-     - about 3 min
+   * - macros to placement
+     - 3 min 5 s
    * - clock tree, setup and hold repair
-     - 2 min 57 s
+     - 4 min 28 s
    * - global route and repair
-     - 48 s
+     - 38 s
    * - detailed route (8 threads)
-     - 28 s
+     - 21 s
    * - fill, extraction, timing and GDS merge
-     - 43 s
+     - 36 s
 
 Clock tree
 ----------
@@ -32,17 +33,17 @@ the timer put the memory clocks anywhere from 185 ps (``u_acc_cum[0]``) to
 472 ps (``u_delay128`` of lane 1), against 341 to 374 ps at the registers.
 Each memory now has a buffer of its own, fed one level above the nearest leaf
 that drives registers, with ``BUFx8`` added in front until it arrives with
-the registers. In the final tree the memories sit between 49 ps late
-(``u_delay256`` of lane 0) and 8 ps early.
+the registers. In the final tree the memories arrive between 3 and 42 ps
+after the mean of the ``clk`` registers.
 
 The builder times the two clocks apart, and ``clk_cfg`` reached its 282
-registers 233 ps before ``clk`` reached its own. A chain of 13 ``BUFx2`` at
-the ``clk_cfg`` port now brings it within 7 ps of the ``clk`` mean.
+registers 254 ps before ``clk`` reached its own. A chain of 14 ``BUFx2`` at
+the ``clk_cfg`` port now brings it within 4 ps of the ``clk`` mean.
 
 The one end that stays short is the enable of ``u_cg_coef``, which comes
-from ``coef_tvalid`` with an input budget of half the period while the gate
-sits at the root. Delaying the gate's clock helps the enable and lengthens
-the tree:
+from ``coef_tvalid`` and ``coef_tlast`` with an input budget of half the
+period while the gate sits at the root. Delaying the gate's clock helps the
+enable and lengthens the tree:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +53,7 @@ the tree:
      - enable slack after repair (ps)
      - clk insertion at SS, late (ps)
      - clk skew at SS (ps)
-   * - 4 (before the memories moved)
+   * - 4
      - 342 to 378
      - -48.8
      - not measured
@@ -68,8 +69,10 @@ the tree:
      - 414.2
      - 60.9
 
-Eight buffers were kept, as the clock limits are the specification's and the
-enable cannot close from the layout alone (see the end of this record).
+The first row is from the placement before the memories moved, the other
+two from the one after. Eight buffers were kept, as the clock limits are the
+specification's and the enable cannot close from the layout alone (see the
+end of this record).
 
 Routing
 -------
@@ -81,28 +84,35 @@ The first detailed route stopped before its first pass::
 The accumulators, the coefficient memory and the small delay memories stood
 on the row grid with their M4 pins between M4 tracks. The macro stage now
 moves each memory down onto the tracks (0.042 um for the 256x128 memories,
-0.006 um for the 64x64 register files). That change also moved placement to
-a slightly different course, which met setup with ideal clocks for the first
-time (+0.6 ps, 0 failing ends, against -26.8 ps in run 006).
+0.006 um for the 64x64 register files).
+
+The route then ended with 332 violations, nearly all at the pin edge of lane
+0's ``u_delay256`` (``fakeregfile_128x64``, R0)::
+
+    Violations left: 181 Metal Spacing on M4, 77 Short on M4, 50 Lef58EolKeepOut on M4, 12 Lef58EolKeepOut on M5, ...
+      17 at ( 116.21 2.93 ) - ( 116.31 4.25 ): pins or wires hemmed in by obstructions or supply wires
+
+The wires reached the pins but ended against the memory's own VDD and VSS
+shapes, which start 0.024 um past its signal pins. Lane 1's copy (MY) and
+the ``u_delay128`` above it, whose supply shapes start further in, routed
+clean, and neither ``-spread_off_track`` nor vias kept inside the pins
+changed the count. With the memory one site (0.054 um) or two sites west of
+the column edge, the route left only 2 violations, M4 spacing between the
+back-to-back grid memories 1 and 2 (and 3 and 4), which the floorplan had
+put 0.028 um apart. Those pairs now stand one site further apart, and the
+route ends with no violation. The cause at the column edge is not
+understood beyond this.
+
+Each of these moves sent placement on a slightly different course. The
+final one met setup with ideal clocks (+3.1 ps, no failing end, against
+-26.8 ps in run 006).
 
 Global routing after the tree left 3 gcell edges over the adjusted capacity
 on M2 and M4 with 15% held back there, and 2 with 10%, all with free tracks.
-The final route, after the memories moved, has 1,297,464 um of wire and one
-edge on M6 over the adjusted capacity by one track, again with free tracks,
-so no edge is over its real track count. The technology LEF has no antenna rules, and the
-antenna check found 0 violations after global and after detailed routing.
-
-The router ended with 332 violations, all but a handful at the pin edge of
-lane 0's ``u_delay256`` (``fakeregfile_128x64``, R0, x = 116.2 um)::
-
-    Violations left: 181 Metal Spacing on M4, 77 Short on M4, 50 Lef58EolKeepOut on M4, 12 Lef58EolKeepOut on M5,
-      4 Lef58SpacingEndOfLine on M5, 4 Short on M5, 2 Cut Spacing on V5, 2 Metal Spacing on M5.
-      29 at ( 116.21 12.95 ) - ( 116.31 14.23 ): more nets than tracks
-      17 at ( 116.21 2.93 ) - ( 116.31 4.25 ): pins or wires hemmed in by obstructions or supply wires
-
-The wires reach the pins but end against the memory's own VDD and VSS
-shapes beyond them. Lane 1's copy (MY) and both ``u_delay128`` in the same
-column route clean, and the cause is not found yet.
+The final route has 1,306,860 um of wire and one edge on M6 over the
+adjusted capacity by one track, with free tracks, so no edge is over its real
+track count. The technology LEF has no antenna rules, and the antenna check
+found 0 violations after global and after detailed routing.
 
 Results
 -------
@@ -120,46 +130,48 @@ All figures at SS for setup and FF for hold, with the flow's SDC
      - hold TNS (ps)
      - design area (um2)
    * - placement, ideal clocks
-     - +0.6
+     - +3.1
      - 0
-     - -12.9
-     - -3,043.6
-     - 54,932
+     - -11.9
+     - -3,207.0
+     - 55,021
    * - tree built, SDC read again
-     - -218.0
-     - -8,719.4
-     - -53.4
-     - -25,922.8
+     - -306.6
+     - -16,282.8
+     - -53.6
+     - -28,515.3
      -
-   * - after setup and hold repair (6,462 hold buffers)
-     - -74.8
-     - -74.8
+   * - after setup and hold repair (6,681 hold buffers)
+     - -86.2
+     - -86.2
      - +5.2
      - 0
-     - 56,232
+     - 56,368
    * - global route
-     - -76.5
-     - -236.6
-     - -19.3
-     - -771.7
+     - -85.4
+     - -164.0
+     - -29.4
+     - -627.1
      -
-   * - after repair on routed wires (4,878 hold buffers)
-     - -78.2
-     - -78.2
-     - +2.1
-     - 0
-     - 57,010
+   * - after repair on routed wires (3,835 hold buffers)
+     - -94.6
+     - -94.6
+     - -8.7
+     - -12.9
+     - 57,259
    * - detailed route, extracted
-     - -42.5
-     - -42.5
-     - -1.3
-     - -1.4
-     - 57,010
+     - -65.1
+     - -65.1
+     - -4.6
+     - -8.1
+     - 57,259
 
-The routed layout has 983,162 um of signal wire and 1,508,609 vias. Two
-input ports miss hold at FF after extraction, ``coef_tdata[2]`` to
-``u_coef.write_data[74]`` by 1.3 ps and one more by 0.1 ps. The GDS holds
-302 cells with no error, and the four memory masters are empty cells,
+The routed layout has 991,192 um of signal wire and 1,515,641 vias and no
+router violation. The one setup end is the ``u_cg_coef`` enable. The hold
+misses at FF are coefficient inputs into ``u_coef.assemble`` (worst
+``coef_tdata[20]``, -4.6 ps) and one register into ``u_acc_cum[0]``
+(-2.3 ps); the hold repair on routed wires stopped short of them. The GDS
+holds 312 cells with no error, and the four memory masters are empty cells,
 because the kit ships no layout for them.
 
 The clock check on the extracted layout (``make clock-check-routed``):
@@ -175,44 +187,47 @@ The clock check on the extracted layout (``make clock-check-routed``):
      - clk to clk_cfg (ps)
      - clk_cfg to clk (ps)
    * - SS
-     - 389.7 (miss)
-     - 68.1 (miss)
-     - 373.6
-     - 5.6
-     - 32.9
-     - -44.2
+     - 401.6 (miss)
+     - 66.0 (miss)
+     - 392.8
+     - 12.5
+     - 38.8
+     - -40.6
    * - TT
-     - 289.3
-     - 48.2
-     - 271.4
-     - 5.2
-     - 21.3
-     - -23.0
+     - 298.8
+     - 42.8
+     - 285.3
+     - 10.6
+     - 19.0
+     - -18.9
    * - FF
-     - 234.0
-     - 38.1
-     - 211.6
-     - 5.0
-     - 13.3
-     - 23.2
+     - 244.5
+     - 36.8
+     - 223.5
+     - 10.3
+     - 10.1
+     - 10.2
 
 Insertion is the latest derated arrival of the rising edge at a register or
 memory clock pin, skew the spread of those arrivals, and the last two
 columns the largest clock skew on the 111 and 874 paths found between the
-two clocks. The same check with a skew limit of 1 ps (``--skew 1 --corners
-tt``) fails, as it must::
+two clocks. After the tree, with estimated wires (``make clock-check``), SS
+gave 422.9 ps of insertion and 56.5 ps of skew. The same check with a skew
+limit of 1 ps (``--skew 1 --corners tt``) fails, as it must::
 
-    tt     clk skew                    48.4     1.0  MISS
+    tt     clk skew                    48.6     1.0  MISS
     clock-check: 2 misses
 
 .. image:: 008-route.png
 
-Open: the ``u_cg_coef`` enable (-42.5 ps), SS insertion and skew of
-``clk``, the 332 router violations, and two hold ends at FF. Detailed routing
-was started with the enable 78 ps short, because it is the only failing end
-and no layout step closes it: its input budget of half the period is counted
-from the mean register arrival, and the gate it feeds closes an insertion
-delay earlier. Registering ``coef_tvalid`` ahead of the gate's enable, or a
-smaller input budget for it, would remove the miss. Not run: the sign-off
-command on the routed layout, KLayout's DRC deck, LVS, equivalence of the
-routed netlist and a rerun of the floorplan check on the moved memories.
+Open: the ``u_cg_coef`` enable (-65.1 ps), SS insertion and skew of
+``clk``, and the hold ends at FF. Detailed routing was started with the
+enable 95 ps short, because it is the only failing end and no layout step
+closes it: its input budget of half the period is counted from the mean
+register arrival, and the gate it feeds closes an insertion delay earlier.
+Registering ``coef_tvalid`` and ``coef_tlast`` ahead of the gate's enable,
+or a smaller input budget for them, would remove the miss. Not run: the
+sign-off command on the routed layout, KLayout's DRC deck, LVS and
+equivalence of the routed netlist. The floorplan and scan check
+(``make check``) passes all 81 items on the final placement, and its copy
+with a memory turned fails as before.

@@ -5,5 +5,5 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 004,close-reachable,design.json of this commit,placement,-39.6,-54.7,,,,55086,repair goes on past the far clock-gate enables; the 003 settings gave -38.4 and -4176.3 on this RTL
 005,equivalence,as 004 with later RTL edits,placement,-70.2,-2662.0,,,,,unit clock gates kept by synthesis; placed netlist proved equal to the RTL
 006,unit-gates,design.json of this commit,placement,-26.8,-76.2,,,,55034,repair may copy late registers; placed netlist proved equal to the RTL
-007,congestion,design.json of this commit,placement,0.6,0.0,,1,,54932,global route of the placed layout after the memories moved onto M4 tracks: one edge over the adjusted capacity and none over its tracks; tightest spot 123% at the west accumulators
-008,route,design.json of this commit,routed,-42.5,-42.5,-1.3,1,332,57010,tree with memories and clk_cfg balanced to clk; the u_cg_coef enable from coef_tvalid misses; SS clk insertion 389.7 ps and skew 68.1 ps miss; router violations at the pin edge of lane 0 u_delay256
+007,congestion,design.json of this commit,placement,3.1,0.0,,0,,55021,global route of the final placement: no edge over the adjusted capacity; tightest spot 121% at the west accumulators
+008,route,design.json of this commit,routed,-65.1,-65.1,-4.6,1,0,57259,tree with memories and clk_cfg balanced to clk; the u_cg_coef enable from coef_tvalid misses; SS clk insertion 401.6 ps and skew 66.0 ps miss; router clean after memory moves
