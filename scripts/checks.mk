@@ -1,1 +1,92 @@
 # the project's own checks of what sign-off does not measure
+.PHONY: checks scan-shift vt-mix utilization coef-rf clock-gating idle-power
+.PRECIOUS: build/checks/%_pins.saif build/checks/%_power.txt
+
+# the stage under check, placed now and routed later (make checks STAGE=12_finish)
+STAGE ?= 8_place
+CHECKS = build/checks/$(STAGE)
+CELL_MODELS = build/checks/cells/asap7.v
+
+# the simulator's own options for a pinned thread count and for an activity window
+SIMULATE_THREADS ?= --threads $(THREADS) --build-threads $(THREADS)
+SIMULATE_WINDOW ?= --activity {saif} --activity-scope cfr_tb.dut --activity-from {start} -timeout {end}
+
+# the checks read a copy of the stage, taken when the stage changes, so that a flow run in the
+# meantime cannot mix two layouts into one set of figures
+SNAPSHOT = $(CHECKS)/stage
+STAGE_DEF = $(SNAPSHOT)/$(STAGE).def
+STAGE_ODB = $(SNAPSHOT)/$(STAGE).odb
+NETLIST = $(SNAPSHOT)/$(STAGE).v
+SCAN_CHAINS = $(SNAPSHOT)/scan_chains.txt
+
+checks: scan-shift vt-mix utilization coef-rf clock-gating idle-power
+	@echo "checks of $(STAGE): scan shift, Vt mix, utilization, register file, clock gating and idle power all passed"
+
+$(SNAPSHOT)/copied: $(BUILD)/$(STAGE).odb $(BUILD)/reports/scan_chains.txt
+	@mkdir -p $(SNAPSHOT)
+	cp $(BUILD)/$(STAGE).odb $(BUILD)/$(STAGE).def $(BUILD)/$(STAGE).sha $(BUILD)/reports/scan_chains.txt $(SNAPSHOT)/
+	if [ -e $(BUILD)/$(STAGE).v ]; then cp $(BUILD)/$(STAGE).v $(SNAPSHOT)/; else \
+	  CFR_BUILD=$(SNAPSHOT) CFR_STAGE=$(STAGE) CFR_NETLIST_OUT=$(NETLIST) $(LAYOUT) scripts/netlist.tcl > $(SNAPSHOT)/netlist.log 2>&1 || { tail -20 $(SNAPSHOT)/netlist.log; exit 1; }; fi
+	touch $@
+$(STAGE_DEF) $(STAGE_ODB) $(NETLIST) $(SCAN_CHAINS): $(SNAPSHOT)/copied
+
+# the kit's cell models in all three flavours, with delayed flop outputs
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# scan shift through all 24 chains, then the same on a copy with chain 9's first scan input tied low, which must fail
+scan-shift: $(NETLIST) $(CELL_MODELS) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_table.py $(SCAN_CHAINS) $(CHECKS)/scan/chains.hex
+	python3 tests/scan/files.py $(NETLIST) $(CELL_MODELS) > $(CHECKS)/scan/files.f
+	$(SIMULATE) $(SIMULATE_THREADS) -f $(CHECKS)/scan/files.f --top cfr_scan_tb --seed 1 +chains=$(CHECKS)/scan/chains.hex > $(CHECKS)/scan/shift.log 2>&1 || { tail -20 $(CHECKS)/scan/shift.log; exit 1; }
+	grep "^PASS cfr_scan_tb" $(CHECKS)/scan/shift.log
+	python3 scripts/break_scan.py $(NETLIST) $(SCAN_CHAINS) 9 $(CHECKS)/scan/broken.v
+	python3 tests/scan/files.py $(CHECKS)/scan/broken.v $(CELL_MODELS) > $(CHECKS)/scan/broken.f
+	! $(SIMULATE) $(SIMULATE_THREADS) -f $(CHECKS)/scan/broken.f --top cfr_scan_tb --seed 1 +chains=$(CHECKS)/scan/chains.hex > $(CHECKS)/scan/broken.log 2>&1
+	grep "^chain 9: .* bits wrong" $(CHECKS)/scan/broken.log
+
+# SLVT share, then a copy with every RVT cell made SLVT, which must fail
+vt-mix: $(STAGE_ODB)
+	@mkdir -p $(CHECKS)
+	python3 scripts/vt_mix.py $(STAGE_DEF)
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(STAGE_DEF) > $(CHECKS)/bad_vt.def
+	! python3 scripts/vt_mix.py $(CHECKS)/bad_vt.def > $(CHECKS)/bad_vt.txt
+	grep "^MISS vt_mix" $(CHECKS)/bad_vt.txt
+
+# cells, taps and macros over the core, then a copy with the first placed cell moved off the core, which must fail
+utilization: $(STAGE_ODB)
+	@mkdir -p $(CHECKS)
+	python3 scripts/utilization.py $(STAGE_DEF)
+	sed -e '0,/+ PLACED ( [0-9]* [0-9]* )/s//+ PLACED ( 0 0 )/' $(STAGE_DEF) > $(CHECKS)/bad_utilization.def
+	! python3 scripts/utilization.py $(CHECKS)/bad_utilization.def > $(CHECKS)/bad_utilization.txt
+	grep "^MISS utilization.*outside the core" $(CHECKS)/bad_utilization.txt
+
+# register file region and read nets, then a copy with one storage flop moved to the die's corner, which must fail
+coef-rf: $(STAGE_ODB)
+	@mkdir -p $(CHECKS)
+	python3 scripts/coef_rf.py $(STAGE_DEF)
+	sed -e '/^    - u_macs.u_coef_rf.entry\\\[0\\\]\\\[0\\\]\$$_DFFE_PP_ /s/+ PLACED ( [0-9]* [0-9]* )/+ PLACED ( 2160 2160 )/' $(STAGE_DEF) > $(CHECKS)/bad_coef_rf.def
+	! python3 scripts/coef_rf.py $(CHECKS)/bad_coef_rf.def > $(CHECKS)/bad_coef_rf.txt
+	grep "^MISS read nets" $(CHECKS)/bad_coef_rf.txt
+
+# flops behind a clock gate, then a copy with every gate's enable tied high, which must fail
+clock-gating: $(NETLIST)
+	@mkdir -p $(CHECKS)
+	python3 scripts/clock_gating.py $(NETLIST)
+	sed -e "s/\.ENA([^()]*)/.ENA(1'b1)/" $(NETLIST) > $(CHECKS)/bad_gating.v
+	! python3 scripts/clock_gating.py $(CHECKS)/bad_gating.v > $(CHECKS)/bad_gating.txt
+	grep "^MISS clock_gating" $(CHECKS)/bad_gating.txt
+
+# activity of the idle stretch and of the first workload symbol on the netlist, and their power
+$(CHECKS)/power/%_pins.saif: $(NETLIST) $(CELL_MODELS) scripts/power_run.py scripts/power_window.sv scripts/saif_window.py
+	python3 scripts/power_run.py --test $* --netlist $(NETLIST) --cells $(CELL_MODELS) --simulate "$(SIMULATE) $(SIMULATE_THREADS)" --window "$(SIMULATE_WINDOW)" --out $(CHECKS)/power
+$(CHECKS)/power/%_power.txt: $(CHECKS)/power/%_pins.saif $(STAGE_ODB) scripts/power.tcl
+	CFR_BUILD=$(SNAPSHOT) CFR_STAGE=$(STAGE) CFR_SAIF=$< CFR_POWER_OUT=$@ $(LAYOUT) scripts/power.tcl > $(CHECKS)/power/$*_power.log 2>&1 || { tail -20 $(CHECKS)/power/$*_power.log; exit 1; }
+
+# idle power against the workload's, then the workload's own report given as idle, which must fail
+idle-power: $(CHECKS)/power/idle_power.txt $(CHECKS)/power/workload_power.txt
+	python3 scripts/idle_power.py $^
+	! python3 scripts/idle_power.py $(CHECKS)/power/workload_power.txt $(CHECKS)/power/workload_power.txt > $(CHECKS)/power/bad_idle.txt
+	grep "^MISS idle_power" $(CHECKS)/power/bad_idle.txt
