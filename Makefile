@@ -5,7 +5,7 @@ include scripts/checks.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route finish gds congestion clock-check clock-check-routed picture picture-route equivalence check bumps bumps-check early ci FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check bumps bumps-check early ci FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -92,6 +92,10 @@ picture: $(BUILD)/reports/place.png
 $(BUILD)/equivalence.ok: $(BUILD)/8_place.odb $(RTL) $(PROVE_SCRIPT)
 	$(PROVE) $(BUILD) && touch $@
 equivalence: $(BUILD)/equivalence.ok
+
+# the routed netlist, before fill, against the RTL
+equivalence-routed: $(BUILD)/11_route_detail.odb $(RTL)
+	$(PROVE) $(BUILD) $(BUILD)/11_route_detail.v
 
 # floorplan and scan targets, then the same check on a copy with one memory turned R180, which must fail
 check: $(BUILD)/8_place.odb

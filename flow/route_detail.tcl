@@ -11,4 +11,5 @@ set report [open $build/reports/route_detail_summary.txt w]
 puts $report "antenna_violations [check_antennas -report_file $build/reports/antenna_route_detail.txt]"
 close $report
 
+write_verilog $build/11_route_detail.v
 save_stage 11_route_detail
