@@ -773,7 +773,8 @@ routes the placed layout globally and draws the router's congestion map,
 and ``make clock-check`` (``clock-check-routed`` on the extracted layout)
 measures both trees at SS, TT and FF against the limits of Clock, power and
 test. ``make equivalence`` proves the
-placed netlist equal to the RTL with ``scan_en`` held at 0, ``make check``
+placed netlist equal to the RTL with ``scan_en`` held at 0
+(``equivalence-routed`` the routed one), ``make check``
 holds the layout to the floorplan and scan targets, ``make early`` runs
 sign-off's constraint and tap checks on the placed layout, and ``make ci``
 runs all that CI runs. The flow reads ``constraints/cfr_func.sdc`` with

@@ -226,8 +226,12 @@ enable 95 ps short, because it is the only failing end and no layout step
 closes it: its input budget of half the period is counted from the mean
 register arrival, and the gate it feeds closes an insertion delay earlier.
 Registering ``coef_tvalid`` and ``coef_tlast`` ahead of the gate's enable,
-or a smaller input budget for them, would remove the miss. Not run: the
-sign-off command on the routed layout, KLayout's DRC deck, LVS and
-equivalence of the routed netlist. The floorplan and scan check
+or a smaller input budget for them, would remove the miss.
+
+The routed netlist before fill (``make equivalence-routed``) is proved equal
+to the RTL in 1 min 21 s, under the same assumptions as the placed one
+(run 005). The checker reports 11,330 instances of the routed netlist as
+dropped, which was not looked into further. Not run: the sign-off command on
+the routed layout, KLayout's DRC deck and LVS. The floorplan and scan check
 (``make check``) passes all 81 items on the final placement, and its copy
 with a memory turned fails as before.
