@@ -12,7 +12,8 @@ SIMULATE_THREADS ?= --threads $(THREADS) --build-threads $(THREADS)
 SIMULATE_WINDOW ?= --activity {saif} --activity-scope cfr_tb.dut --activity-from {start} -timeout {end}
 
 # the checks read a copy of the stage, taken when the stage changes, so that a flow run in the
-# meantime cannot mix two layouts into one set of figures
+# meantime cannot mix two layouts into one set of figures; the flow's own targets are left out of the
+# prerequisites, so that a check never starts a layout stage
 SNAPSHOT = $(CHECKS)/stage
 STAGE_DEF = $(SNAPSHOT)/$(STAGE).def
 STAGE_ODB = $(SNAPSHOT)/$(STAGE).odb
@@ -22,13 +23,15 @@ SCAN_CHAINS = $(SNAPSHOT)/scan_chains.txt
 checks: scan-shift vt-mix utilization coef-rf clock-gating idle-power
 	@echo "checks of $(STAGE): scan shift, Vt mix, utilization, register file, clock gating and idle power all passed"
 
-$(SNAPSHOT)/copied: $(BUILD)/$(STAGE).odb $(BUILD)/reports/scan_chains.txt
+$(SNAPSHOT)/copied: FORCE
+	@test -e $(BUILD)/$(STAGE).odb || { echo "no $(BUILD)/$(STAGE).odb: build the stage first"; exit 1; }
 	@mkdir -p $(SNAPSHOT)
-	cp $(BUILD)/$(STAGE).odb $(BUILD)/$(STAGE).def $(BUILD)/$(STAGE).sha $(BUILD)/reports/scan_chains.txt $(SNAPSHOT)/
-	if [ -e $(BUILD)/$(STAGE).v ]; then cp $(BUILD)/$(STAGE).v $(SNAPSHOT)/; else \
-	  CFR_BUILD=$(SNAPSHOT) CFR_STAGE=$(STAGE) CFR_NETLIST_OUT=$(NETLIST) $(LAYOUT) scripts/netlist.tcl > $(SNAPSHOT)/netlist.log 2>&1 || { tail -20 $(SNAPSHOT)/netlist.log; exit 1; }; fi
-	touch $@
-$(STAGE_DEF) $(STAGE_ODB) $(NETLIST) $(SCAN_CHAINS): $(SNAPSHOT)/copied
+	@if [ ! -e $@ ] || [ $(BUILD)/$(STAGE).odb -nt $@ ] || [ $(BUILD)/reports/scan_chains.txt -nt $@ ]; then \
+	  echo "copy of $(STAGE)"; \
+	  cp $(BUILD)/$(STAGE).odb $(BUILD)/$(STAGE).def $(BUILD)/$(STAGE).sha $(BUILD)/reports/scan_chains.txt $(SNAPSHOT)/ && \
+	  if [ -e $(BUILD)/$(STAGE).v ]; then cp $(BUILD)/$(STAGE).v $(SNAPSHOT)/; else \
+	    CFR_BUILD=$(SNAPSHOT) CFR_STAGE=$(STAGE) CFR_NETLIST_OUT=$(NETLIST) $(LAYOUT) scripts/netlist.tcl > $(SNAPSHOT)/netlist.log 2>&1 || { tail -20 $(SNAPSHOT)/netlist.log; exit 1; }; fi && \
+	  touch $@; fi
 
 # the kit's cell models in all three flavours, with delayed flop outputs
 $(CELL_MODELS): scripts/cell_models.py
@@ -36,7 +39,7 @@ $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $@
 
 # scan shift through all 24 chains, then the same on a copy with chain 9's first scan input tied low, which must fail
-scan-shift: $(NETLIST) $(CELL_MODELS) $(SCAN_CHAINS)
+scan-shift: $(SNAPSHOT)/copied $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_table.py $(SCAN_CHAINS) $(CHECKS)/scan/chains.hex
 	python3 tests/scan/files.py $(NETLIST) $(CELL_MODELS) > $(CHECKS)/scan/files.f
@@ -48,7 +51,7 @@ scan-shift: $(NETLIST) $(CELL_MODELS) $(SCAN_CHAINS)
 	grep "^chain 9: .* bits wrong" $(CHECKS)/scan/broken.log
 
 # SLVT share, then a copy with every RVT cell made SLVT, which must fail
-vt-mix: $(STAGE_ODB)
+vt-mix: $(SNAPSHOT)/copied
 	@mkdir -p $(CHECKS)
 	python3 scripts/vt_mix.py $(STAGE_DEF)
 	sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(STAGE_DEF) > $(CHECKS)/bad_vt.def
@@ -56,7 +59,7 @@ vt-mix: $(STAGE_ODB)
 	grep "^MISS vt_mix" $(CHECKS)/bad_vt.txt
 
 # cells, taps and macros over the core, then a copy with the first placed cell moved off the core, which must fail
-utilization: $(STAGE_ODB)
+utilization: $(SNAPSHOT)/copied
 	@mkdir -p $(CHECKS)
 	python3 scripts/utilization.py $(STAGE_DEF)
 	sed -e '0,/+ PLACED ( [0-9]* [0-9]* )/s//+ PLACED ( 0 0 )/' $(STAGE_DEF) > $(CHECKS)/bad_utilization.def
@@ -64,7 +67,7 @@ utilization: $(STAGE_ODB)
 	grep "^MISS utilization.*outside the core" $(CHECKS)/bad_utilization.txt
 
 # register file region and read nets, then a copy with one storage flop moved to the die's corner, which must fail
-coef-rf: $(STAGE_ODB)
+coef-rf: $(SNAPSHOT)/copied
 	@mkdir -p $(CHECKS)
 	python3 scripts/coef_rf.py $(STAGE_DEF)
 	sed -e '/^    - u_macs.u_coef_rf.entry\\\[0\\\]\\\[0\\\]\$$_DFFE_PP_ /s/+ PLACED ( [0-9]* [0-9]* )/+ PLACED ( 2160 2160 )/' $(STAGE_DEF) > $(CHECKS)/bad_coef_rf.def
@@ -72,7 +75,7 @@ coef-rf: $(STAGE_ODB)
 	grep "^MISS read nets" $(CHECKS)/bad_coef_rf.txt
 
 # flops behind a clock gate, then a copy with every gate's enable tied high, which must fail
-clock-gating: $(NETLIST)
+clock-gating: $(SNAPSHOT)/copied
 	@mkdir -p $(CHECKS)
 	python3 scripts/clock_gating.py $(NETLIST)
 	sed -e "s/\.ENA([^()]*)/.ENA(1'b1)/" $(NETLIST) > $(CHECKS)/bad_gating.v
@@ -80,10 +83,10 @@ clock-gating: $(NETLIST)
 	grep "^MISS clock_gating" $(CHECKS)/bad_gating.txt
 
 # activity of the idle stretch and of the first workload symbol on the netlist, and their power
-$(CHECKS)/power/%_pins.saif: $(NETLIST) $(CELL_MODELS) scripts/power_run.py scripts/power_window.sv scripts/saif_window.py
+$(CHECKS)/power/%_pins.saif: $(SNAPSHOT)/copied $(CELL_MODELS) scripts/power_run.py scripts/power_window.sv scripts/saif_window.py
 	python3 scripts/power_run.py --test $* --netlist $(NETLIST) --cells $(CELL_MODELS) --simulate "$(SIMULATE) $(SIMULATE_THREADS)" --window "$(SIMULATE_WINDOW)" --out $(CHECKS)/power
-$(CHECKS)/power/%_power.txt: $(CHECKS)/power/%_pins.saif $(STAGE_ODB) scripts/power.tcl
-	CFR_BUILD=$(SNAPSHOT) CFR_STAGE=$(STAGE) CFR_SAIF=$< CFR_POWER_OUT=$@ $(LAYOUT) scripts/power.tcl > $(CHECKS)/power/$*_power.log 2>&1 || { tail -20 $(CHECKS)/power/$*_power.log; exit 1; }
+$(CHECKS)/power/%_power.txt: $(CHECKS)/power/%_pins.saif scripts/power.tcl
+	CFR_BUILD=$(SNAPSHOT) CFR_STAGE=$(STAGE) CFR_SAIF=$(CHECKS)/power/$*_pins.saif CFR_POWER_OUT=$@ $(LAYOUT) scripts/power.tcl > $(CHECKS)/power/$*_power.log 2>&1 || { tail -20 $(CHECKS)/power/$*_power.log; exit 1; }
 
 # idle power against the workload's, then the workload's own report given as idle, which must fail
 idle-power: $(CHECKS)/power/idle_power.txt $(CHECKS)/power/workload_power.txt

@@ -20,7 +20,7 @@ if {[info exists ::env(CFR_SPEF)] && $::env(CFR_SPEF) ne ""} {
   read_spef $::env(CFR_SPEF)
   set parasitics "spef $::env(CFR_SPEF)"
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set parasitics "extracted from the routed wires"
 } else {
   estimate_parasitics -placement
