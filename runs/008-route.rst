@@ -231,7 +231,20 @@ or a smaller input budget for them, would remove the miss.
 The routed netlist before fill (``make equivalence-routed``) is proved equal
 to the RTL in 1 min 21 s, under the same assumptions as the placed one
 (run 005). The checker reports 11,330 instances of the routed netlist as
-dropped, which was not looked into further. Not run: the sign-off command on
-the routed layout, KLayout's DRC deck and LVS. The floorplan and scan check
+dropped, which was not looked into further.
+
+Sign-off's slack check was run once on the finished DEF (a copy of the
+sign-off configuration outside the repository that names it, ``--only
+slack,clocks``, four cores). Slack failed, with its own extraction::
+
+    fail setup/func/SS: -0.055654 ns (at least 0), coef_tvalid to u_cg_coef.u_icg/ENA; 1 of 63784 endpoints miss
+    fail hold/func/SS: -0.015448 ns (at least 0), coef_tdata[20] to u_coef.assemble[20]$_DFFE_PP_/D; 15 of 63784 endpoints miss
+    fail hold/func/TT: -0.005865 ns (at least 0), coef_tdata[20] to u_coef.assemble[20]$_DFFE_PP_/D; 11 of 63784 endpoints miss
+    fail hold/func/FF: -0.008395 ns (at least 0), u_budget.user[3].u_user.cumulative_new[7]$_DFFE_PP_/QN to u_budget.u_acc_cum[1].u_ram/wd_in[103]; 9 of 63784 endpoints miss
+
+The shift mode shows the same hold ends. Hold at SS, which the flow does not
+repair, is the worst, so the flow's hold repair should take SS in as well.
+The clocks check was stopped by a time limit of 25 minutes before it
+ended. Not run: KLayout's DRC deck and LVS. The floorplan and scan check
 (``make check``) passes all 81 items on the final placement, and its copy
 with a memory turned fails as before.
