@@ -1,10 +1,10 @@
 # the project's own checks of what sign-off does not measure
 .PHONY: checks scan-shift vt-mix utilization coef-rf clock-gating idle-power
-.PRECIOUS: build/checks/%_pins.saif build/checks/%_power.txt
 
 # the stage under check, placed now and routed later (make checks STAGE=12_finish)
 STAGE ?= 8_place
 CHECKS = build/checks/$(STAGE)
+.PRECIOUS: $(CHECKS)/power/%_pins.saif $(CHECKS)/power/%_power.txt
 CELL_MODELS = build/checks/cells/asap7.v
 
 # the simulator's own options for a pinned thread count and for an activity window
