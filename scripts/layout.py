@@ -1,4 +1,4 @@
-"""Readers for the kit's LEF views and a stage's DEF, shared by the layout checks."""
+"""Readers for the kit's LEF views, a stage's DEF and a flat netlist, shared by the checks."""
 import glob
 import os
 import re
