@@ -181,9 +181,13 @@ Coefficient input
 A coefficient beat carries one coefficient in bits 23:0 (I in 11:0, Q in
 23:12). A set is 384 beats in antenna, group, user order (user fastest,
 then group, then antenna), with ``coef_tlast`` on the last beat. A set is
-written to the free slot of the coefficient memory. ``coef_tready`` is low
-while no slot is free (one slot active and the other holding a complete set
-that is waiting for the next symbol), and while the core-reset bit is set.
+written to the free slot of the coefficient memory. ``coef_tready`` waits
+for ``coef_tvalid``: it rises no earlier than the cycle after ``coef_tvalid``
+is first seen high, and it is low in a cycle whose previous cycle had
+``coef_tvalid`` low, so each burst of beats starts one cycle after its
+first valid. ``coef_tready`` is also low while no slot is free (one slot
+active and the other holding a complete set that is waiting for the next
+symbol), and while the core-reset bit is set.
 
 A set becomes active at the start of the next symbol, that is at the first
 iteration's start. A set that arrives during a symbol never affects that

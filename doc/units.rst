@@ -571,6 +571,11 @@ and fills the register file on ``iter_start`` and ``window_start``.
      - 
      - 
      - the coefficient stream of the interface
+   * - ``tvalid_seen``
+     - in
+     - 1
+     - ``coef_tvalid`` of the previous cycle, from a register of the top on
+       the free ``clk``; ``coef_tready`` is the loader's ready and this bit
    * - ``core_reset``
      - in
      - 1
@@ -716,7 +721,9 @@ and ``user_pref`` (128 bits, user ``u`` in bits ``32u + 31 : 32u``) as
 levels in ``clk_cfg``.
 
 Each unit clock gate opens on the activity of its unit or on the aligned
-reset. ``u_coef`` gives ``active``. The lanes, the MAC array and the budget
+reset. ``u_coef`` gives ``active``, which comes from registers only: the
+port's ``coef_tready`` needs ``tvalid_seen``, so a beat is taken only in a
+cycle whose gate is already open, and no stream input reaches the gate. The lanes, the MAC array and the budget
 unit open on ``busy`` of ``u_seq`` until they give an activity of their
 own. The gate of ``u_seq`` stays open until the sequencer gives an
 ``active`` that also covers its idle handshakes, its command pulses and the

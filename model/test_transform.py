@@ -104,9 +104,9 @@ def test_table_and_include():
     include = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "cfr_twiddle.vh"
     text = include.read_text()
     assert text == twiddle.verilog_include()
-    words = dict((int(m), int(w, 16)) for m, w in re.findall(r"9'd(\d+): cfr_twiddle = 32'h([0-9a-f]{8});", text))
-    assert sorted(words) == list(range(512))
-    for m in range(512):
+    words = dict((int(m), int(w, 16)) for m, w in re.findall(r"7'd(\d+): cfr_twiddle = 32'h([0-9a-f]{8});", text))
+    assert sorted(words) == list(range(twiddle.OCTANT))
+    for m in range(twiddle.OCTANT):
         if m in twiddle.EXACT:
             assert words[m] == 0
             continue

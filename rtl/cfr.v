@@ -195,6 +195,18 @@ module cfr #(
         .gclk(clk_budget)
     );
 
+    // coef_tvalid of the last edge, on the free clock: the coefficient gate
+    // opens one cycle after a valid, and the loader's ready waits for it
+    reg coef_tvalid_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            coef_tvalid_seen <= 1'b0;
+        end else begin
+            coef_tvalid_seen <= coef_tvalid;
+        end
+    end
+
     cfr_clock_gate u_cg_coef (
         .clk(clk),
         .enable(coef_active || rst),
@@ -439,6 +451,7 @@ module cfr #(
         .coef_tvalid(coef_tvalid),
         .coef_tlast(coef_tlast),
         .coef_tready(coef_tready),
+        .tvalid_seen(coef_tvalid_seen),
         .core_reset(core_reset),
         .clear_core_reset(clear_core_reset),
         .resume(resume[1]),

@@ -8,7 +8,8 @@ module cfr_coef_load #(
   input      [31:0] coef_tdata,
   input             coef_tvalid,
   input             coef_tlast,
-  output reg        coef_tready,
+  output            coef_tready,
+  input             tvalid_seen,
 
   input             core_reset,
   input             clear_core_reset,
@@ -41,6 +42,12 @@ module cfr_coef_load #(
   wire swap = symbol_start & slot_valid[write_slot];
 
   assign coef_ready = slot_valid[0] | slot_valid[1];
+
+  // The port's ready waits for a valid seen at the last edge by a register
+  // on the free clock, so that the unit clock gate's enable starts at
+  // registers: a beat is taken only while the gate is open.
+  reg        ready_q;
+  assign coef_tready = ready_q & tvalid_seen;
 
   // stream framing
   wire       accept = coef_tvalid & coef_tready;
@@ -139,10 +146,14 @@ module cfr_coef_load #(
 
   always @(posedge clk) begin
     if (rst)
-      coef_tready <= 1'b0;
+      ready_q <= 1'b0;
     else
-      coef_tready <= ready_next;
+      ready_q <= ready_next;
   end
+
+  // ready_next when no beat is taken, from registers only
+  wire       ready_idle = ~core_reset & ~(~swap & slot_valid[write_slot]) &
+                          ~(write_valid & ~write_done & beat_count[1:0] == 2'd3);
 
   // register file filling requests
   reg        request_iter;
@@ -312,8 +323,10 @@ module cfr_coef_load #(
     core_reset_seen <= core_reset;
   end
 
-  assign active = coef_tvalid | coef_busy | write_valid | mem_ce | symbol_start | iter_start | window_start |
-                  clear_core_reset | (core_reset ^ core_reset_seen) | (ready_next ^ coef_tready) | framing | discard;
+  // A beat needs tvalid_seen, and ready_next differs from ready_idle only
+  // in a cycle that takes a beat, so no term comes from a port.
+  assign active = tvalid_seen | coef_busy | write_valid | mem_ce | symbol_start | iter_start | window_start |
+                  clear_core_reset | (core_reset ^ core_reset_seen) | (ready_idle ^ ready_q) | framing | discard;
 
   // checks
   always @(posedge clk) begin

@@ -66,7 +66,7 @@ module cfr_fft_twiddle #(
     wire beyond = residue[6] && (residue[5:0] != 6'd0);
 
     // cosine and sine of the residue, then the quadrant turn of the inverse twiddle
-    wire [31:0] entry = cfr_twiddle({2'b00, index});
+    wire [31:0] entry = cfr_twiddle(index);
     wire [15:0] along = mirror ? entry[31:16] : entry[15:0];
     wire [15:0] across = mirror ? entry[15:0] : entry[31:16];
     wire [23:0] along_digits;

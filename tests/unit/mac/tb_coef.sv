@@ -34,10 +34,17 @@ module tb_coef;
   wire        active_slot;
   wire        active;
 
+  // the top's register of coef_tvalid on the free clock
+  reg tvalid_seen;
+
+  always @(posedge clk) begin
+    tvalid_seen <= rst ? 1'b0 : coef_tvalid;
+  end
+
   cfr_coef_load #(.LANES(LANES)) u_dut (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .coef_tdata (coef_tdata), .coef_tvalid (coef_tvalid), .coef_tlast (coef_tlast), .coef_tready (coef_tready),
-    .core_reset (core_reset), .clear_core_reset (clear_core_reset), .resume (resume),
+    .tvalid_seen (tvalid_seen), .core_reset (core_reset), .clear_core_reset (clear_core_reset), .resume (resume),
     .symbol_start (symbol_start), .coef_ready (coef_ready),
     .iter_start (iter_start), .window_start (window_start), .window_lane (window_lane),
     .window_antenna (window_antenna), .coef_busy (coef_busy),
@@ -76,12 +83,12 @@ module tb_coef;
 
   always @(posedge clk) begin
     slot_valid_seen <= slot_valid;
-    ready_seen      <= coef_tready;
+    ready_seen      <= u_dut.ready_q;
     busy_seen       <= coef_busy;
   end
 
   always @(negedge clk) begin
-    if (!rst && (slot_valid !== slot_valid_seen || coef_tready !== ready_seen || coef_busy !== busy_seen) && !active_seen) begin
+    if (!rst && (slot_valid !== slot_valid_seen || u_dut.ready_q !== ready_seen || coef_busy !== busy_seen) && !active_seen) begin
       $error("loader changed state in a cycle its clock gate was shut");
       errors = errors + 1;
     end

@@ -58,9 +58,17 @@ module tb_path #(
   wire         active_slot;
   wire         active;
 
+  // the top's register of coef_tvalid on the free clock
+  reg tvalid_seen;
+
+  always @(posedge clk) begin
+    tvalid_seen <= rst ? 1'b0 : coef_tvalid;
+  end
+
   cfr_coef_load #(.LANES(LANES)) u_coef (
     .clk (clk), .rst (rst), .scan_en (1'b0),
     .coef_tdata (coef_tdata), .coef_tvalid (coef_tvalid), .coef_tlast (coef_tlast), .coef_tready (coef_tready),
+    .tvalid_seen (tvalid_seen),
     .core_reset (1'b0), .clear_core_reset (1'b0), .resume (1'b0),
     .symbol_start (symbol_start), .coef_ready (coef_ready),
     .iter_start (iter_start), .window_start (window_start), .window_lane (window_lane),
