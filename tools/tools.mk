@@ -23,6 +23,9 @@ export CFR_HOOKS = tools/hooks
 SIMULATE = poppy sim --timescale 1ns/1ps
 SIMULATE_VERSION = poppy --version
 export SIMULATE
+# pinned threads, and an activity window whose {saif}, {start} and {end} the power run fills in
+SIMULATE_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+SIMULATE_WINDOW = --activity {saif} --activity-scope cfr_tb.dut --activity-from {start} -timeout {end}
 
 # GDS merge: KLayout's Python module, with the Python that carries it
 MERGE = $(or $(PYTHON_EXE),python3)
