@@ -7,10 +7,6 @@ CHECKS = build/checks/$(STAGE)
 .PRECIOUS: $(CHECKS)/power/%_pins.saif $(CHECKS)/power/%_power.txt
 CELL_MODELS = build/checks/cells/asap7.v
 
-# the simulator's own options for a pinned thread count and for an activity window
-SIMULATE_THREADS ?= --threads $(THREADS) --build-threads $(THREADS)
-SIMULATE_WINDOW ?= --activity {saif} --activity-scope cfr_tb.dut --activity-from {start} -timeout {end}
-
 # the checks read a copy of the stage, taken when the stage changes, so that a flow run in the
 # meantime cannot mix two layouts into one set of figures; the flow's own targets are left out of the
 # prerequisites, so that a check never starts a layout stage
