@@ -234,6 +234,8 @@ foreach entry $memory_nets {
 detailed_placement
 estimate_parasitics -placement
 report_slack $summary tree
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $build/reports/cts_tree_ends.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $build/reports/cts_tree_ends.txt
 
 hook repair
 hook repair_clocked

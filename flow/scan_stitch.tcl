@@ -100,11 +100,16 @@ for {set chain 0} {$chain < $cfg_chains} {incr chain} {
   lappend chains [lrange $cfg_all [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
 
-# a chain may not end on a reset synchronizer's flop
-foreach index [lsearch -all -regexp [lmap chain $chains { plain [[lindex $chain end] getName] }] {(^|\.)u_rst_}] {
-  set chain [lindex $chains $index]
-  set chains [lreplace $chains $index $index [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]]
-}
+# a chain may not end on a reset synchronizer's flop, nor on a register file entry, whose output
+# is a read net that must stay inside the fence: the last other flop moves to the end
+set end_barred {(^|\.)(u_rst_|u_coef_rf\.)}
+set chains [lmap chain $chains {
+  set names [lmap inst $chain { plain [$inst getName] }]
+  set index [expr {[llength $chain] - 1}]
+  while {$index >= 0 && [regexp $end_barred [lindex $names $index]]} { incr index -1 }
+  if {$index < 0} { error "chain of [llength $chain] flops has no flop that may end it" }
+  concat [lreplace $chain $index $index] [list [lindex $chain $index]]
+}]
 
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
