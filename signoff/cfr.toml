@@ -1,9 +1,13 @@
 include = "signoff/cfr.limits.toml"
 design = "design.json"
 
+# a whole run at this size takes its time: every tool's time-out is doubled
+patience = 2
+
 [files]
 synth = "build/flow/synth/cfr.v"
-def = "build/flow/8_place.def"
+def = "build/flow/12_finish.def"
+gds = "build/flow/cfr.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -70,6 +74,21 @@ reason = "the tester holds both resets inactive while it shifts, and the scan mu
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from clk_cfg flops to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp", "cfg_rresp"]
+reason = "every configuration access completes with OKAY: reads of unlisted addresses return 0 and writes to them are ignored (interface document, Ports and Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "registers sit at word addresses, so the two byte-address bits are not decoded (interface document, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["coef_tdata[24]", "coef_tdata[25]", "coef_tdata[26]", "coef_tdata[27]", "coef_tdata[28]", "coef_tdata[29]", "coef_tdata[30]", "coef_tdata[31]"]
+reason = "a coefficient beat carries one 24-bit coefficient in bits 23:0; bits 31:24 are ignored (interface document, Ports and Coefficient input)"
 
 [power]
 # bumps: written by scripts/bumps.py from the power grid, do not edit by hand
