@@ -5,7 +5,7 @@ include scripts/checks.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check bumps bumps-check early ci FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -47,7 +47,8 @@ $(eval $(call stage,8_place,$(BUILD)/7_scan_stitch.odb,place))
 $(eval $(call stage,9_cts,$(BUILD)/8_place.odb,cts))
 $(eval $(call stage,10_route_global,$(BUILD)/9_cts.odb,route_global))
 $(eval $(call stage,11_route_detail,$(BUILD)/10_route_global.odb,route_detail))
-$(eval $(call stage,12_finish,$(BUILD)/11_route_detail.odb,finish))
+$(eval $(call stage,12_eco,$(BUILD)/11_route_detail.odb,eco))
+$(eval $(call stage,13_finish,$(BUILD)/12_eco.odb,finish))
 
 floorplan: $(BUILD)/2_macros.odb
 pins: $(BUILD)/3_pins.odb
@@ -57,7 +58,8 @@ place: $(BUILD)/8_place.odb
 cts: $(BUILD)/9_cts.odb
 route_global: $(BUILD)/10_route_global.odb
 route: $(BUILD)/11_route_detail.odb
-finish: $(BUILD)/12_finish.odb
+eco: $(BUILD)/12_eco.odb
+finish: $(BUILD)/13_finish.odb
 gds: $(BUILD)/cfr.gds
 
 # congestion of the placed layout by a global route on it, and its picture
@@ -67,20 +69,20 @@ congestion: $(BUILD)/8_place.odb flow/congestion.tcl flow/congestion_picture.tcl
 	python3 scripts/thumbnail.py $(BUILD)/reports/congestion_place_full.png $(BUILD)/reports/congestion_place.png
 
 # picture of the routed layout
-$(BUILD)/reports/route.png: $(BUILD)/11_route_detail.odb flow/picture_route.tcl
+$(BUILD)/reports/route.png: $(BUILD)/12_eco.odb flow/picture_route.tcl
 	$(PICTURE) flow/picture_route.tcl > $(BUILD)/picture_route.log 2>&1 || { tail -20 $(BUILD)/picture_route.log; exit 1; }
 	python3 scripts/thumbnail.py $(BUILD)/reports/route_full.png $@
 picture-route: $(BUILD)/reports/route.png
 
 # the finished layout merged with the cells' own layouts
-$(BUILD)/cfr.gds: $(BUILD)/12_finish.odb flow/gds.py
-	$(MERGE) flow/gds.py $(BUILD)/12_finish.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+$(BUILD)/cfr.gds: $(BUILD)/13_finish.odb flow/gds.py
+	$(MERGE) flow/gds.py $(BUILD)/13_finish.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 # insertion delay and skew of both trees at SS, TT and FF, after the tree and after routing
 clock-check: $(BUILD)/9_cts.odb
 	python3 scripts/clock_tree.py --stage 9_cts --layout "$(LAYOUT)"
-clock-check-routed: $(BUILD)/12_finish.odb
-	python3 scripts/clock_tree.py --stage 12_finish --parasitics extracted --layout "$(LAYOUT)"
+clock-check-routed: $(BUILD)/13_finish.odb
+	python3 scripts/clock_tree.py --stage 13_finish --parasitics extracted --layout "$(LAYOUT)"
 
 # picture of the placed layout
 $(BUILD)/reports/place.png: $(BUILD)/8_place.odb flow/picture.tcl
@@ -94,8 +96,8 @@ $(BUILD)/equivalence.ok: $(BUILD)/8_place.odb $(RTL) $(PROVE_SCRIPT)
 equivalence: $(BUILD)/equivalence.ok
 
 # the routed netlist, before fill, against the RTL
-equivalence-routed: $(BUILD)/11_route_detail.odb $(RTL)
-	$(PROVE) $(BUILD) $(BUILD)/11_route_detail.v
+equivalence-routed: $(BUILD)/12_eco.odb $(RTL)
+	$(PROVE) $(BUILD) $(BUILD)/12_eco.v
 
 # floorplan and scan targets, then the same check on a copy with one memory turned R180, which must fail
 check: $(BUILD)/8_place.odb
@@ -110,9 +112,42 @@ bumps: $(BUILD)/4_pdn.odb
 bumps-check: $(BUILD)/4_pdn.odb
 	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr.toml --check
 
+# router violations and slack after routing, where a miss fails unless the open items list it;
+# the check reads the reports as they stand and never starts a layout stage
+route-check:
+	python3 scripts/route_check.py $(BUILD)/reports
+
+# the same check on doctored copies of the reports, each of which must fail: one router violation
+# added with no open items, the slack line dropped, and a row for the router while it is clean
+ROUTE_BAD = build/checks/route_bad
+ROUTE_REPORTS = eco_drc.rpt eco_summary.txt eco_timing.txt
+route-check-bad:
+	@rm -rf $(ROUTE_BAD)
+	@for name in violation no_slack stale_row; do mkdir -p $(ROUTE_BAD)/$$name && cp $(addprefix $(BUILD)/reports/,$(ROUTE_REPORTS)) $(ROUTE_BAD)/$$name/; done
+	touch $(ROUTE_BAD)/no_rows
+	printf 'violation type: Short\n\tsrcs: net:scan_en net:VSS\n\tbbox = (10.0000, 10.0000) - (10.0540, 10.0180) on Layer M2\n' >> $(ROUTE_BAD)/violation/eco_drc.rpt
+	! python3 scripts/route_check.py $(ROUTE_BAD)/violation --pending $(ROUTE_BAD)/no_rows > $(ROUTE_BAD)/violation.txt 2>&1
+	grep "^MISS flow:route_drc: [1-9][0-9]* violation" $(ROUTE_BAD)/violation.txt
+	sed -i '/^repaired /d' $(ROUTE_BAD)/no_slack/eco_summary.txt
+	! python3 scripts/route_check.py $(ROUTE_BAD)/no_slack > $(ROUTE_BAD)/no_slack.txt 2>&1
+	grep "^ERROR route-check: .* 0 lines start with 'repaired'" $(ROUTE_BAD)/no_slack.txt
+	: > $(ROUTE_BAD)/stale_row/eco_drc.rpt
+	sed -i 's/^antenna_violations .*/antenna_violations 0/' $(ROUTE_BAD)/stale_row/eco_summary.txt
+	echo "flow:route_drc  the router left violations" > $(ROUTE_BAD)/stale_row/pending
+	! python3 scripts/route_check.py $(ROUTE_BAD)/stale_row --pending $(ROUTE_BAD)/stale_row/pending > $(ROUTE_BAD)/stale_row.txt 2>&1
+	grep "^MISS flow:route_drc: pending row with nothing failing" $(ROUTE_BAD)/stale_row.txt
+
 # sign-off's constraint and tap checks on the placed layout
 early: $(BUILD)/8_place.odb
 	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
+
+# the same on the routed layout, given as the detailed route's DEF
+early-routed: $(BUILD)/12_eco.odb
+	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/12_eco.def
+
+# sign-off's checks of the RTL and the testbench, which need no layout
+signoff-ci:
+	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # reference model tests
 model-test:
@@ -125,13 +160,38 @@ reset-check:
 	$(SIMULATE) -f build/checks/reset.f --top cfr_reset_tb --seed 1 > build/checks/reset.log 2>&1 || { tail -20 build/checks/reset.log; exit 1; }
 	grep "PASS cfr_reset_tb" build/checks/reset.log
 
+# every step runs after a failure too, but those that read the layout only after a flow that finished
+CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check
 ci:
-	$(MAKE) model-test reset-check
-	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
-	$(MAKE) place picture
-	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
-	$(MAKE) equivalence check
-	@echo "model tests, reset check, sign-off bench and mutants, flow through placement, early sign-off, equivalence and floorplan check all passed"
-	@echo "ci: 7 passed, 0 failed"
+	@passed=""; failed=""; \
+	step() { echo "== make $$*"; if $(MAKE) --no-print-directory "$$@"; then passed="$$passed $$1"; else failed="$$failed $$1"; return 1; fi; }; \
+	step model-test; step reset-check; step signoff-ci; \
+	if step eco picture-route; then for name in $(CI_ROUTED); do step $$name; done; \
+	else failed="$$failed $(CI_ROUTED)"; echo "not run after the flow stopped: $(CI_ROUTED)"; fi; \
+	echo "passed:$${passed:- none}"; \
+	echo "failed:$${failed:- none}"; \
+	echo "ci: $$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed"; \
+	[ -z "$$failed" ]
+
+# the whole sign-off of the finished layout with the project's own checks of the routed stage, from
+# one command; a whole run at this size takes most of the machine's memory, hence three threads
+SIGNOFF_THREADS = 3
+signoff:
+	@python3 -c 'import sys, tomllib; files = tomllib.load(open("signoff/cfr.toml", "rb")).get("files", {}); \
+	  sys.exit(None if (files.get("def"), files.get("gds")) == ("$(BUILD)/13_finish.def", "$(BUILD)/cfr.gds") else \
+	  "signoff/cfr.toml must name def = \"$(BUILD)/13_finish.def\" and gds = \"$(BUILD)/cfr.gds\" under [files]")'
+	@echo "commit $$(git describe --always --dirty)"
+	$(MAKE) gds
+	@passed=""; failed=""; \
+	mkdir -p build/signoff; \
+	echo "== signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)"; \
+	if signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS) 2>&1 | tee build/signoff/cfr.log && tail -1 build/signoff/cfr.log | grep -Eq "^SIGNOFF (PASS|OPEN)"; \
+	then passed="$$passed signoff"; else failed="$$failed signoff"; fi; \
+	for name in "checks STAGE=13_finish" clock-check-routed; do \
+	  echo "== make $$name"; if $(MAKE) --no-print-directory $$name; then passed="$$passed $${name%% *}"; else failed="$$failed $${name%% *}"; fi; \
+	done; \
+	echo "passed:$${passed:- none}"; \
+	echo "failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 FORCE:

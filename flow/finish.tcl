@@ -1,14 +1,14 @@
 source flow/settings.tcl
 set ::clock_tree_built 1
-open_stage 11_route_detail {ss ff}
+open_stage 12_eco {ss ff}
 
 # fill the rows around the taps, then the supply pins of the fill
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-write_verilog $build/12_finish.v
-save_stage 12_finish
+write_verilog $build/13_finish.v
+save_stage 13_finish
 
 # extraction drops the router's patches, so it comes after the database is written
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

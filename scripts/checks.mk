@@ -1,7 +1,7 @@
 # the project's own checks of what sign-off does not measure
 .PHONY: checks scan-shift vt-mix utilization coef-rf clock-gating idle-power
 
-# the stage under check, placed now and routed later (make checks STAGE=12_finish)
+# the stage under check, placed now and routed later (make checks STAGE=13_finish)
 STAGE ?= 8_place
 CHECKS = build/checks/$(STAGE)
 .PRECIOUS: $(CHECKS)/power/%_pins.saif $(CHECKS)/power/%_power.txt

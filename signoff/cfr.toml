@@ -6,7 +6,7 @@ patience = 2
 
 [files]
 synth = "build/flow/synth/cfr.v"
-def = "build/flow/12_finish.def"
+def = "build/flow/13_finish.def"
 gds = "build/flow/cfr.gds"
 
 [[macro]]
