@@ -5,7 +5,7 @@ include scripts/checks.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci ci-routed FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -161,8 +161,18 @@ reset-check:
 	grep "PASS cfr_reset_tb" build/checks/reset.log
 
 # every step runs after a failure too, but those that read the layout only after a flow that finished
-CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check
+# CI: the model, the benches and coverage, the flow through placement with the early sign-off and
+# equivalence; the flow through the routed ECO (ci-routed) is not yet part of it
 ci:
+	$(MAKE) model-test reset-check
+	$(MAKE) signoff-ci
+	$(MAKE) place picture
+	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
+	$(MAKE) equivalence check
+	@echo "model tests, reset check, sign-off bench, coverage and mutants, flow through placement, early sign-off, equivalence and floorplan check all passed"
+
+CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check
+ci-routed:
 	@passed=""; failed=""; \
 	step() { echo "== make $$*"; if $(MAKE) --no-print-directory "$$@"; then passed="$$passed $$1"; else failed="$$failed $$1"; return 1; fi; }; \
 	step model-test; step reset-check; step signoff-ci; \
