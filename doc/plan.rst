@@ -823,3 +823,20 @@ to M7 with capacity held back by 15% on M3 and 10% on the other layers, the
 figures that left no overflow after the tree (runs 007 and 008), and it
 stops the stage if any edge overflows. The technology LEF has no antenna rules, so
 the antenna check finds nothing by construction.
+
+After detailed routing an ECO stage extracts the wires and repairs setup
+and hold at SS, TT and FF together, with 3 ps of setup and 10 ps of hold
+margin, and routes the changed nets again; fill follows in the finish
+stage. Sign-off extracts on its own and, on run 008, saw hold misses of up
+to 15 ps that the flow's own timing did not show. The clock tree is built
+from SLVT buffers, since LVT ones gave 407 ps of insertion delay at SS on
+run 010 against 380 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e828591 (coefficient gate enable from
+registers only, twiddle table cut to its first octant). A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a
+failing test, written in its commit message and in the record of the run
+that shows it.
