@@ -731,6 +731,9 @@ module cfr_tb;
     worst = 0;
     for (int k = 0; k < planned; k++) if (symbol_cycles[k] > worst) worst = symbol_cycles[k];
     $display("FIGURE symbol_cycles %0d", worst);
+    // no memory word was corrupted and no stream broke off, so every error and discard count stays at 0,
+    // also from a random start state (Llanquihue-CFR design review, finding 14)
+    check_counters(0, 0, 0, 0, "after the workload");
   endtask
 
   task automatic test_case(input string name);
