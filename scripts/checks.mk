@@ -91,7 +91,7 @@ idle-power: $(CHECKS)/power/idle_power.txt $(CHECKS)/power/workload_power.txt
 	grep "^MISS idle_power" $(CHECKS)/power/bad_idle.txt
 
 # the workload test on the netlist from random start states (Llanquihue-CFR design review, finding 14):
-# flops from the simulator's random start of sequential tables, memories filled with random words, and
+# flops from the simulator's random start state, memories filled with random words, and
 # the bench reading every error and discard counter at 0 at the end; then seed 1 again with bit 0 of
 # every distortion grid word flipped after the grid is written, which must fail on SEC_COUNT
 RANDOM_SEEDS = 1 2 3 4
@@ -106,8 +106,8 @@ random-starts: $(SNAPSHOT)/copied $(CELL_MODELS) scripts/random_fill.py
 	done
 	@pids=""; for seed in $(RANDOM_SEEDS) bad; do \
 	  start=$${seed/bad/1}; \
-	  $(SIMULATE) --threads 1 --build-threads 1 -f $(RANDOM)/files.f $(RANDOM)/fill_$$seed.sv --top cfr_tb --top cfr_random_fill \
-	    --seed $$start -initreg random:$$start +test=workload +seed=$$start > $(RANDOM)/$$seed.log 2>&1 & pids="$$pids $$!"; \
+	  $(SIMULATE) $(SIMULATE_ONE_THREAD) -f $(RANDOM)/files.f $(RANDOM)/fill_$$seed.sv --top cfr_tb --top cfr_random_fill \
+	    --seed $$start $(SIMULATE_RANDOM_START)$$start +test=workload +seed=$$start > $(RANDOM)/$$seed.log 2>&1 & pids="$$pids $$!"; \
 	done; wait $$pids; \
 	misses=0; for seed in $(RANDOM_SEEDS); do \
 	  if grep -q "^random fill: 15 memories, seed $$seed" $(RANDOM)/$$seed.log && tail -1 $(RANDOM)/$$seed.log | grep -q "^BENCH PASS"; \
