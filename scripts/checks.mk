@@ -62,13 +62,14 @@ utilization: $(SNAPSHOT)/copied
 	! python3 scripts/utilization.py $(CHECKS)/bad_utilization.def > $(CHECKS)/bad_utilization.txt
 	grep "^MISS utilization.*outside the core" $(CHECKS)/bad_utilization.txt
 
-# register file region and read nets, then a copy with one storage flop moved to the die's corner, which must fail
+# register file region and read nets, then a copy with one storage flop moved to the die's corner, which must
+# fail: on read net length where lengths come from placement, and on the fence where the wires are routed
 coef-rf: $(SNAPSHOT)/copied
 	@mkdir -p $(CHECKS)
 	python3 scripts/coef_rf.py $(STAGE_DEF)
 	sed -e '/^    - u_macs.u_coef_rf.entry\\\[0\\\]\\\[0\\\]\$$_DFFE_PP_ /s/+ PLACED ( [0-9]* [0-9]* )/+ PLACED ( 2160 2160 )/' $(STAGE_DEF) > $(CHECKS)/bad_coef_rf.def
 	! python3 scripts/coef_rf.py $(CHECKS)/bad_coef_rf.def > $(CHECKS)/bad_coef_rf.txt
-	grep "^MISS read nets" $(CHECKS)/bad_coef_rf.txt
+	grep -E "^MISS (read nets|fence region)" $(CHECKS)/bad_coef_rf.txt
 
 # flops behind a clock gate, then a copy with every gate's enable tied high, which must fail
 clock-gating: $(SNAPSHOT)/copied
