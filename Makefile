@@ -5,7 +5,7 @@ include scripts/checks.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci ci-routed FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci ci-placed FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -160,19 +160,12 @@ reset-check:
 	$(SIMULATE) -f build/checks/reset.f --top cfr_reset_tb --seed 1 > build/checks/reset.log 2>&1 || { tail -20 build/checks/reset.log; exit 1; }
 	grep "PASS cfr_reset_tb" build/checks/reset.log
 
-# every step runs after a failure too, but those that read the layout only after a flow that finished
-# CI: the model, the benches and coverage, the flow through placement with the early sign-off and
-# equivalence; the flow through the routed ECO (ci-routed) is not yet part of it
-ci:
-	$(MAKE) model-test reset-check
-	$(MAKE) signoff-ci
-	$(MAKE) place picture
-	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
-	$(MAKE) equivalence check
-	@echo "model tests, reset check, sign-off bench, coverage and mutants, flow through placement, early sign-off, equivalence and floorplan check all passed"
-
+# CI: the model, the reset check, sign-off's checks of the RTL and the bench (with coverage and mutants),
+# the flow at full size through detailed routing and the ECO stage, the router and slack check against
+# the open items, the early sign-off and the equivalence proof of the routed netlist, and the floorplan
+# check; every step runs after a failure too, but those that read the layout only after a flow that finished
 CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check
-ci-routed:
+ci:
 	@passed=""; failed=""; \
 	step() { echo "== make $$*"; if $(MAKE) --no-print-directory "$$@"; then passed="$$passed $$1"; else failed="$$failed $$1"; return 1; fi; }; \
 	step model-test; step reset-check; step signoff-ci; \
@@ -182,6 +175,14 @@ ci-routed:
 	echo "failed:$${failed:- none}"; \
 	echo "ci: $$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed"; \
 	[ -z "$$failed" ]
+
+# the earlier CI run, through placement only, with the early sign-off and the equivalence proof there
+ci-placed:
+	$(MAKE) model-test reset-check
+	$(MAKE) signoff-ci
+	$(MAKE) place picture
+	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
+	$(MAKE) equivalence check
 
 # the whole sign-off of the finished layout with the project's own checks of the routed stage, from
 # one command; a whole run at this size takes most of the machine's memory, hence three threads
