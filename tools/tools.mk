@@ -25,10 +25,6 @@ SIMULATE_VERSION = poppy --version
 export SIMULATE
 # pinned threads, and an activity window whose {saif}, {start} and {end} the power run fills in
 SIMULATE_THREADS = --threads $(THREADS) --build-threads $(THREADS)
-# one thread a run, for runs that go side by side, and a random start state of every flop, to which
-# the seed is appended
-SIMULATE_ONE_THREAD = --threads 1 --build-threads 1
-SIMULATE_RANDOM_START = -initreg random:
 SIMULATE_WINDOW = --activity {saif} --activity-scope cfr_tb.dut --activity-from {start} -timeout {end}
 
 # GDS merge: KLayout's Python module, with the Python that carries it
