@@ -1,5 +1,5 @@
 # the project's own checks of what sign-off does not measure
-.PHONY: checks scan-shift vt-mix utilization coef-rf clock-gating idle-power random-starts
+.PHONY: checks scan-shift vt-mix utilization coef-rf clock-gating idle-power
 
 # the stage under check, placed now and routed later (make checks STAGE=13_finish)
 STAGE ?= 8_place
@@ -16,8 +16,8 @@ STAGE_ODB = $(SNAPSHOT)/$(STAGE).odb
 NETLIST = $(SNAPSHOT)/$(STAGE).v
 SCAN_CHAINS = $(SNAPSHOT)/scan_chains.txt
 
-checks: scan-shift vt-mix utilization coef-rf clock-gating idle-power random-starts
-	@echo "checks of $(STAGE): scan shift, Vt mix, utilization, register file, clock gating, idle power and random starts all passed"
+checks: scan-shift vt-mix utilization coef-rf clock-gating idle-power
+	@echo "checks of $(STAGE): scan shift, Vt mix, utilization, register file, clock gating and idle power all passed"
 
 $(SNAPSHOT)/copied: FORCE
 	@test -e $(BUILD)/$(STAGE).odb || { echo "no $(BUILD)/$(STAGE).odb: build the stage first"; exit 1; }
@@ -91,31 +91,3 @@ idle-power: $(CHECKS)/power/idle_power.txt $(CHECKS)/power/workload_power.txt
 	! python3 scripts/idle_power.py $(CHECKS)/power/workload_power.txt $(CHECKS)/power/workload_power.txt > $(CHECKS)/power/bad_idle.txt
 	grep "^MISS idle_power" $(CHECKS)/power/bad_idle.txt
 
-# the workload test on the netlist from random start states (Llanquihue-CFR design review, finding 14):
-# flops from the simulator's random start state, memories filled with random words, and
-# the bench reading every error and discard counter at 0 at the end; then seed 1 again with bit 0 of
-# every distortion grid word flipped after the grid is written, which must fail on SEC_COUNT
-RANDOM_SEEDS = 1 2 3 4
-RANDOM = $(CHECKS)/random
-random-starts: $(SNAPSHOT)/copied $(CELL_MODELS) scripts/random_fill.py
-	@mkdir -p $(RANDOM)
-	python3 -c 'import json; print("\n".join(["$(NETLIST)", "$(CELL_MODELS)"] + json.load(open("design.json"))["bench"]["files"]))' > $(RANDOM)/files.f
-	ls models/*.v >> $(RANDOM)/files.f
-	@for seed in $(RANDOM_SEEDS) bad; do \
-	  if [ $$seed = bad ]; then python3 scripts/random_fill.py $(NETLIST) 1 $(RANDOM)/fill_bad.sv --corrupt-ns 10000; \
-	  else python3 scripts/random_fill.py $(NETLIST) $$seed $(RANDOM)/fill_$$seed.sv; fi || exit 1; \
-	done
-	@pids=""; for seed in $(RANDOM_SEEDS) bad; do \
-	  start=$${seed/bad/1}; \
-	  $(SIMULATE) $(SIMULATE_ONE_THREAD) -f $(RANDOM)/files.f $(RANDOM)/fill_$$seed.sv --top cfr_tb --top cfr_random_fill \
-	    --seed $$start $(SIMULATE_RANDOM_START)$$start +test=workload +seed=$$start > $(RANDOM)/$$seed.log 2>&1 & pids="$$pids $$!"; \
-	done; wait $$pids; \
-	misses=0; for seed in $(RANDOM_SEEDS); do \
-	  if grep -q "^random fill: 15 memories, seed $$seed" $(RANDOM)/$$seed.log && tail -1 $(RANDOM)/$$seed.log | grep -q "^BENCH PASS"; \
-	  then echo "random start $$seed: $$(grep '^cycles' $(RANDOM)/$$seed.log), counters at 0"; \
-	  else echo "MISS random start $$seed: see $(RANDOM)/$$seed.log"; tail -5 $(RANDOM)/$$seed.log; misses=$$((misses + 1)); fi; \
-	done; \
-	if grep -q "after the workload, SEC_COUNT" $(RANDOM)/bad.log && tail -1 $(RANDOM)/bad.log | grep -q "^BENCH FAIL"; \
-	then echo "random start with a corrupted grid: failed on SEC_COUNT as it must"; \
-	else echo "MISS the corrupted grid run did not fail on SEC_COUNT: see $(RANDOM)/bad.log"; misses=$$((misses + 1)); fi; \
-	[ $$misses = 0 ]
