@@ -124,16 +124,24 @@ First review
      - Accumulator pairs stacked on either side of the MAC array with pins
        facing it, the coefficient memory at the north edge, channel widths
        derived from pins and hold buffers.
-     - The floorplan script (run 006); open: the congestion map of the
-       placed design.
+     - The floorplan script (run 006) and the congestion map of the placed
+       design (run 007): no gcell edge over the adjusted capacity, the
+       tightest spot (121%) between the two west accumulator memories, and
+       no hot spot in the channels between the grid memories or beside the
+       delay memories. Global routing of run 012 ended with 4 gcell edges
+       one track over the adjusted capacity, each with free tracks left,
+       and detailed routing with no violation.
    * - 11
      - With ``scan_en`` held at 1 the timer passes no edge through a
        gate's test enable, so shift-mode hold repair never sees the gated
        flops.
      - minor
      - The flow repairs hold with ``scan_en`` left free.
-     - open: sign-off in mode ``shift`` at FF and the scan shift
-       simulation, after routing.
+     - Sign-off's slack check on the routed layout of run 012: hold in
+       mode ``shift`` at FF +8.8 ps (as in ``func``), setup at SS
+       +547.5 ps in ``shift`` and +10.8 ps in ``func``; the scan shift
+       simulation of every chain on the routed netlist (``make checks
+       STAGE=13_finish``) passes.
    * - 12
      - The next symbol's first coefficients are loaded from the old slot
        before the swap at that symbol's start.
@@ -148,14 +156,25 @@ First review
      - minor
      - ``clk_cfg`` balanced to ``clk`` within 60 ps at the registers that
        exchange data.
-     - open: the insertion and skew script on the routed database.
+     - The insertion and skew script on the routed database of run 012
+       (``make clock-check-routed``): the skew between ``clk`` and
+       ``clk_cfg`` at the registers that exchange data is at most 40.1 ps
+       (SS, 848 paths from ``clk_cfg`` to ``clk``; 31.5 ps over the 111
+       paths the other way), 28.0 ps at FF and 16.5 ps at TT.
    * - 14
      - A first-pass read of the distortion grid would decode random
        contents and count false SEC-DED errors.
      - minor
      - The first iteration reads no distortion grid.
-     - open: gate-level runs from random starts with the counters checked
-       at zero, after routing.
+     - ``+test=workload`` reads the SEC-DED and discard counters at 0 at
+       its end; sign-off's gatesim check runs it on the synthesized and the
+       final netlist from random starts (run 012, where that check had not ended when this
+       table was written). A trial run
+       of the same test on the routed netlist of run 012, with every flop
+       and memory word random, passed from four starts and failed on
+       ``SEC_COUNT`` with bit 0 of every grid word flipped after the grid
+       was written; that trial was not kept, as it repeats the sign-off
+       check.
 
 Second review
 -------------

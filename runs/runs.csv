@@ -9,3 +9,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,route,design.json of this commit,routed,-65.1,-65.1,-4.6,1,0,57259,tree with memories and clk_cfg balanced to clk; the u_cg_coef enable from coef_tvalid misses; SS clk insertion 401.6 ps and skew 66.0 ps miss; router clean after memory moves
 009,checks,as 008,placement and routed,,,,,,,own checks on the layouts of 008: SLVT 16.9% placed and 39.6% routed (miss); longest register file read net 59.6 um placed and 109.4 um routed (miss); 96.5% of flops gated; idle standard-cell power 5.0% and 7.2% of the workload; every scan chain shifts on both netlists
 011,eco,design.json of this commit,routed,14.9,0.0,10.2,0,0,,SLVT clock buffers; ECO on extracted wires at SS TT FF; router clean; SLVT 29.2%; whole sign-off not run
+012,signoff,e828591,routed,10.8,0.0,8.8,4,0,57034,"whole sign-off run on the layout of 011 rebuilt: setup +10.8 ps SS and hold +8.8 ps FF in both modes by sign-off (flow +14.9 and +10.2); clocks, routing and LVS pass; static drop 5.08% at the FFT delay register files misses 3%; overflow: 4 gcell edges one track over the adjusted capacity, with free tracks"
