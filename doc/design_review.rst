@@ -168,8 +168,8 @@ First review
      - The first iteration reads no distortion grid.
      - ``+test=workload`` reads the SEC-DED and discard counters at 0 at
        its end; sign-off's gatesim check runs it on the synthesized and the
-       final netlist from random starts (run 012, where that check had not ended when this
-       table was written). A trial run
+       final netlist from three random starts and from all ones, and passed on both
+       (run 012: 24 of 24 items). A trial run
        of the same test on the routed netlist of run 012, with every flop
        and memory word random, passed from four starts and failed on
        ``SEC_COUNT`` with bit 0 of every grid word flipped after the grid

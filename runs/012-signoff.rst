@@ -66,9 +66,11 @@ with its failing items and notes shortened::
     FAIL  routing      6 of 7 items passed, 8989 s
             fail pending/*: nothing fails under the pending row cfr:routing: remove the row
 
-The checks still running when this record was written (gatesim, mutants,
-drc, levels, goals, faults and record) had printed no result; the DRC deck
-had checked 66 of its 185 windows after 2 h 45 min.
+    PASS  gatesim      24 of 24 items passed, 10200 s
+
+The checks still running when this record was written (mutants, drc,
+levels, goals, faults and record) had printed no result; the DRC deck had
+checked 81 of its 185 windows after 2 h 55 min.
 
 Four of the failing checks fail only on open items that no longer fail:
 the rows for LVS, slack, clocks and routing were written before this run
@@ -161,3 +163,16 @@ and failed on its turned memory as it must.
 
 Not run: the insertion and skew script has no broken input of its own; it
 was seen to fail on the real tree of run 008 (401.6 ps against 380).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 87c7c02, with an empty home folder,
+ran ``make ci`` through detailed routing and the ECO stage and passed in
+31 min (1,860 s): the model tests, the reset check, sign-off's lock,
+design, bench, coverage and mutant checks (six survivors, as listed in the
+testbench's notes), the flow to ``12_eco``, ``route-check`` (+14.9 ps setup,
++10.2 ps hold, no router violation) and its three broken copies, sign-off's
+``--early`` checks on ``12_eco.def``, the equivalence proof of
+``12_eco.v`` against the RTL (equivalent, with ``scan_en`` at 0), and the
+floorplan and scan check.
