@@ -67,14 +67,19 @@ with its failing items and notes shortened::
             fail pending/*: nothing fails under the pending row cfr:routing: remove the row
 
     PASS  gatesim      24 of 24 items passed, 10200 s
+    FAIL  drc          3 of 4 items passed, 12238 s
+            fail pending/*: nothing fails under the pending row cfr:drc: remove the row
+            note: the deck ran on 185 of the die's 925 windows; --seed draws others
+            note: 92189 markers lie in 15 rules that stock blocks break too, and are not judged
 
-The checks still running when this record was written (mutants, drc,
-levels, goals, faults and record) had printed no result; the DRC deck had
-checked 81 of its 185 windows after 2 h 55 min.
+The mutant, levels, goals, faults and record checks had printed no result
+when this record was written.
 
-Four of the failing checks fail only on open items that no longer fail:
-the rows for LVS, slack, clocks and routing were written before this run
-and have gone from ``signoff/pending``. Setup and hold are met in both
+Five of the failing checks fail only on open items that no longer fail:
+the rows for LVS, slack, clocks, routing and DRC were written before this
+run and have gone from ``signoff/pending``. The DRC deck found no marker
+in a rule beyond those that stock blocks break, on the fifth of the die
+that it checks. Setup and hold are met in both
 modes at every corner; the worst paths in sign-off's own reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
 
