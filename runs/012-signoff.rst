@@ -71,11 +71,22 @@ with its failing items and notes shortened::
             fail pending/*: nothing fails under the pending row cfr:drc: remove the row
             note: the deck ran on 185 of the die's 925 windows; --seed draws others
             note: 92189 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 12288 s
+            note: survivor 15, 21, 23, 28, 96, 109 (as in the testbench's notes)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cfr: run once with --record, and commit it
+    figures: bench_symbol_cycles=25190 synth_cells=1.4776e+05 die_area_um2=87454 core_area_um2=84867 cell_area_um2=28330 wire_length_um=1.0228e+06 power_mw=171.32 period_ns=0.67817 setup_slack_ns=0.010787 hold_slack_ns=0.008834 timed_endpoints=1.2783e+05 exceptions=6 excepted_endpoints=16 max_delays_ns=0.6
+    SIGNOFF FAIL cfr (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The mutant, levels, goals, faults and record checks had printed no result
-when this record was written.
+The verdict is SIGNOFF FAIL after 3 h 25 min. The record check fails
+because the run was made without ``--record``; ``make signoff`` now passes
+it, and the row stands in ``signoff/pending`` until a whole run has
+written ``runs/signoff.csv``.
 
-Five of the failing checks fail only on open items that no longer fail:
+Five of the seven failing checks fail only on open items that no longer fail:
 the rows for LVS, slack, clocks, routing and DRC were written before this
 run and have gone from ``signoff/pending``. The DRC deck found no marker
 in a rule beyond those that stock blocks break, on the fifth of the die
