@@ -136,8 +136,18 @@ straps of their own over the four register files, five times as dense and
 2.6 times as wide as the core's, routed clean and met timing in the flow
 (+4.7 ps after the ECO), but sign-off's drop check on it
 (``--only ir``) gave 5.11% on VDD and 4.61% on VSS: the straps above the
-memories are not what limits the drop. That trial was not kept. The drop
-stands open in ``signoff/pending``.
+memories are not what limits the drop. That trial was not kept.
+
+Sign-off's power check gives each ``u_delay128`` register file 5.26 mW
+(its view's internal power, an estimate), 7.5 mA at 0.70 V. Its terminal
+reads 22.7 mV below the median of the 7,876 cells within 12 um and 16 um of
+its centre, which is about 3 ohm between the grid and the point where the
+analysis feeds the memory; the worst terminal lies at the memory's centre
+on both nets. If the analysis draws a memory's whole current at one point,
+the miss belongs to the analysis; if it spreads it over the M4 pin
+fingers, the grid over the memories needs more cuts to M4. Which of the
+two holds is not settled, and the drop stands open in
+``signoff/pending``.
 
 Project checks
 --------------
