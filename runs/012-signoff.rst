@@ -81,10 +81,18 @@ with its failing items and notes shortened::
     figures: bench_symbol_cycles=25190 synth_cells=1.4776e+05 die_area_um2=87454 core_area_um2=84867 cell_area_um2=28330 wire_length_um=1.0228e+06 power_mw=171.32 period_ns=0.67817 setup_slack_ns=0.010787 hold_slack_ns=0.008834 timed_endpoints=1.2783e+05 exceptions=6 excepted_endpoints=16 max_delays_ns=0.6
     SIGNOFF FAIL cfr (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The verdict is SIGNOFF FAIL after 3 h 25 min. The record check fails
-because the run was made without ``--record``; ``make signoff`` now passes
-it, and the row stands in ``signoff/pending`` until a whole run has
-written ``runs/signoff.csv``.
+The verdict is SIGNOFF FAIL after 3 h 25 min. ``make signoff`` then ran
+the project's checks of the routed stage again and ended, 3 h 40 min after
+it started::
+
+    checks of 13_finish: scan shift, Vt mix, utilization, register file, clock gating and idle power all passed
+    clock-check: 0 misses
+    passed: checks clock-check-routed
+    failed: signoff
+
+The record check fails because the run was made without ``--record``;
+``make signoff`` now passes it, and the row stands in ``signoff/pending``
+until a whole run has written ``runs/signoff.csv``.
 
 Five of the seven failing checks fail only on open items that no longer fail:
 the rows for LVS, slack, clocks, routing and DRC were written before this
