@@ -578,7 +578,11 @@ within 60 ps at the registers that exchange data. The SRAM clock pins hang
 on the register tree.
 
 The power grid uses the M1 and M2 rails, sparse straps on the intermediate
-layers to reach them and the macros' M4 pins, and a mesh on M8 and M9.
+layers to reach them and the macros' M4 pins, and a mesh on M8 and M9. The
+four FFT delay register files draw about ten times the current density of
+the logic on an 8.36 um wide macro, so each has a grid of its own: M7 and
+M6 straps at 2.16 um pitch under the M8 mesh and M5 straps at 1.08 um pitch
+down to every M4 pin.
 Static drop is held to 3% per rail at the workload's power, with 3.0 mW per
 grid macro, 2.0 mW per 256x128 macro and 1.0 mW per two-port macro added.
 The feed points are a regular bump array on the M9 straps. Flops and the

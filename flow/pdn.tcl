@@ -25,8 +25,22 @@ add_pdn_connect -grid core -layers {M7 M8}
 # V8 arrays at the default pitch break the layout's wire checks
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters -halo [list $halo_back $halo_back $halo_back $halo_back]
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters -halo [list $halo_back $halo_back $halo_back $halo_back]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# The FFT delay register files draw about ten times the current density of the logic around them,
+# on a macro 8.36 um wide that the core's sparse M5, M6 and M7 straps barely cross: the core's
+# M6 carried each one's current up to 5 um sideways to the nearest M7 strap. Their own grid
+# takes it straight down from every M8 strap that crosses them: M7 and M6 straps over each
+# register file, and M5 straps down to each of its M4 pins.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters -halo [list $halo_back $halo_back $halo_back $halo_back]
+add_pdn_stripe -grid regfiles -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.2
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

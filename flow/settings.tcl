@@ -5,6 +5,8 @@ set threads [expr {[info exists ::env(CFR_THREADS)] ? $::env(CFR_THREADS) : 4}]
 set netlist $build/synth/cfr.v
 set flow_sdc constraints/cfr_func.sdc
 set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set memory_masters {fakeram7_2048x39 fakeram_256x128}
+set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # floorplan
 set utilization 0.63
