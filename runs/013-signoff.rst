@@ -191,3 +191,51 @@ cells' pins without extracting devices; the DRC deck ran on 185 of the
 die's 925 windows; 27 of 88,581 compare points of the RTL check rest on
 20,000 random cycles rather than a proof; equivalence and the RTL check
 compare with ``scan_en`` at 0.
+
+Project checks
+--------------
+
+``make signoff`` then ran the project's checks of the routed stage and
+ended 3 h 53 min after it started (``passed: signoff checks
+clock-check-routed``, ``failed: none``). ``make checks STAGE=13_finish``
+passed, and each check failed on its broken copy as it must::
+
+    PASS cfr_scan_tb: 24 chains, 2422 shifts, 29200 bits checked at scan_out
+    ok   vt_mix: SLVT 22.0% of placed cells (at most 35%)
+    MISS vt_mix: SLVT 59.0% of placed cells (at most 35%)            (broken copy)
+    ok   utilization: 66.9% against the start of 63% (+3.9 points)
+    MISS utilization: ... 1 outside the core, FILLER_0_1558 first     (broken copy)
+    ok   read nets: longest 82.8 um, 0 over the limit (at most 100 um, routed length)
+    MISS fence region: FENCE 41.9 x 41.9 um, 1 cells outside          (broken copy)
+    ok   clock_gating: 96.5% of flops behind a clock gate (at least 90%)
+    MISS clock_gating: 0.0% of flops behind a clock gate (at least 90%) (broken copy)
+    ok   idle_power: standard cells 7.4% of the workload (at most 15%)
+    MISS idle_power: standard cells 100.0% of the workload (at most 15%) (broken copy)
+
+Idle power at TT, 0.70 V, 25 C over 20,205 idle cycles on the routed
+netlist with extracted wires: standard cells 8.8 mW (sequential 2.5,
+combinational 0.4, clock 5.9) against 119.9 mW in the workload; the
+memories add 25.7 mW idle and 73.9 mW in the workload (estimates from
+their views). The SLVT share fell from 29.2% (run 012) to 22.0% with the
+same settings; this run did not look for the cause.
+
+``make clock-check-routed`` on the extracted routed database::
+
+    corner item                      figure   limit  result
+    ss     clk insertion              352.6   380.0  pass  (28690 sinks, earliest 259.6)
+    ss     clk skew                    49.1    60.0  pass
+    ss     clk_cfg insertion          339.2   450.0  pass  (282 sinks, earliest 278.4)
+    ss     clk_cfg skew                17.4    60.0  pass
+    ss     clk -> clk_cfg skew         18.9    60.0  pass  (111 paths)
+    ss     clk_cfg -> clk skew        -23.8    60.0  pass  (848 paths)
+    tt     clk insertion              272.1   380.0  pass
+    ff     clk insertion              232.6   380.0  pass
+    ff     clk_cfg -> clk skew         32.8    60.0  pass  (848 paths)
+    clock-check: 0 misses
+
+Not run or left open: the insertion and skew script has no broken input
+of its own (it failed on the real tree of run 008); the placed timing with
+ideal clocks that worsened between runs 010 and 011 (-33.7 to -62.5 ps) is
+still unexplained, since every layout stage depends on all of the flow's
+hooks; the 7 global-route edges over the adjusted capacity were left to
+the detailed router, which cleared them.
