@@ -63,3 +63,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 26000
+
+# outline at RTL freeze: core 356.78 x 237.87 um (1.5:1, 63% of cells and macros) with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 87500
