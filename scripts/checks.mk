@@ -1,5 +1,5 @@
 # the project's own checks of what sign-off does not measure
-.PHONY: checks scan-shift vt-mix utilization coef-rf clock-gating idle-power
+.PHONY: checks scan-shift vt-mix utilization coef-rf clock-gating idle-power clock-check-bad
 
 # the stage under check, placed now and routed later (make checks STAGE=13_finish)
 STAGE ?= 8_place
@@ -91,3 +91,14 @@ idle-power: $(CHECKS)/power/idle_power.txt $(CHECKS)/power/workload_power.txt
 	! python3 scripts/idle_power.py $(CHECKS)/power/workload_power.txt $(CHECKS)/power/workload_power.txt > $(CHECKS)/power/bad_idle.txt
 	grep "^MISS idle_power" $(CHECKS)/power/bad_idle.txt
 
+# the routed clock check on a copy with clk's largest leaf buffer moved at least 150 um from its sinks and
+# its two nets routed again, which must fail at SS; make clock-check-routed runs it before the real check
+CLOCK_BAD = build/checks/clock_bad
+clock-check-routed: clock-check-bad
+clock-check-bad:
+	@test -e $(BUILD)/13_finish.odb || { echo "no $(BUILD)/13_finish.odb: build the stage first"; exit 1; }
+	@rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)
+	CFR_STAGE=13_finish CFR_MOVED_BUILD=$(CLOCK_BAD) $(LAYOUT) scripts/move_clock_leaf.tcl > $(CLOCK_BAD)/move.log 2>&1 || { tail -20 $(CLOCK_BAD)/move.log; exit 1; }
+	grep "^moved " $(CLOCK_BAD)/move.log
+	! python3 scripts/clock_tree.py --build $(CLOCK_BAD) --stage 13_finish --parasitics extracted --corners ss --layout "$(LAYOUT)" > $(CLOCK_BAD)/check.txt
+	grep -E "^ss +clk (skew|insertion) .* MISS" $(CLOCK_BAD)/check.txt

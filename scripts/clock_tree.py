@@ -18,10 +18,12 @@ PAIR_LINE = re.compile(r"^pair (\S+) (\S+) paths (\d+) skew_ps (\S+)$")
 
 def measure(args, corner):
     out = os.path.join(args.build, "reports", f"clock_tree_{args.stage}_{corner}.txt")
+    os.makedirs(os.path.dirname(out), exist_ok=True)
     if os.path.exists(out):
         os.remove(out)
     env = dict(
         os.environ,
+        CFR_BUILD=args.build,
         CLOCK_CHECK_STAGE=args.stage,
         CLOCK_CHECK_CORNER=corner,
         CLOCK_CHECK_PARASITICS=args.parasitics,
@@ -55,7 +57,7 @@ def main():
     parser.add_argument("--parasitics", choices=["placement", "extracted"], default="placement")
     parser.add_argument("--corners", default="ss tt ff")
     parser.add_argument("--build", default=os.environ.get("CFR_BUILD", "build/flow"))
-    parser.add_argument("--layout", default=os.environ.get("LAYOUT", "laypnr -exit"))
+    parser.add_argument("--layout", required=True, help="command of the layout tool, as make passes it")
     parser.add_argument("--insertion-clk", type=float, default=380.0, help="ps")
     parser.add_argument("--insertion-cfg", type=float, default=450.0, help="ps")
     parser.add_argument("--skew", type=float, default=60.0, help="ps, within each clock")
