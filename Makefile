@@ -185,9 +185,11 @@ ci-placed:
 	$(MAKE) equivalence check
 
 # the whole sign-off of the finished layout with the project's own checks of the routed stage, from
-# one command; the whole run of run 012 took 3 h 25 min on two threads, with at most 30 GB in use on the machine beside other runs; it
-# records its figures in runs/signoff.csv, which is then committed
+# one command; the whole run of run 013 took 3 h 21 min on two threads, with at most 30 GB in use on the machine beside other runs.
+# A plain run compares its figures with runs/signoff.csv. RECORD=1 writes them there instead, to be committed
+# after a change that moves them.
 SIGNOFF_THREADS = 2
+SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)), --record)
 signoff:
 	@python3 -c 'import sys, tomllib; files = tomllib.load(open("signoff/cfr.toml", "rb")).get("files", {}); \
 	  sys.exit(None if (files.get("def"), files.get("gds")) == ("$(BUILD)/13_finish.def", "$(BUILD)/cfr.gds") else \
@@ -196,8 +198,8 @@ signoff:
 	$(MAKE) gds
 	@passed=""; failed=""; \
 	mkdir -p build/signoff; \
-	echo "== signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS) --record"; \
-	if signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS) --record 2>&1 | tee build/signoff/cfr.log && tail -1 build/signoff/cfr.log | grep -Eq "^SIGNOFF (PASS|OPEN)"; \
+	echo "== signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)"; \
+	if signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD) 2>&1 | tee build/signoff/cfr.log && tail -1 build/signoff/cfr.log | grep -Eq "^SIGNOFF (PASS|OPEN)"; \
 	then passed="$$passed signoff"; else failed="$$failed signoff"; fi; \
 	for name in "checks STAGE=13_finish" clock-check-routed; do \
 	  echo "== make $$name"; if $(MAKE) --no-print-directory $$name; then passed="$$passed $${name%% *}"; else failed="$$failed $${name%% *}"; fi; \
