@@ -5,7 +5,7 @@ include scripts/checks.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci ci-placed FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion congestion-routed clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci ci-placed FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -66,7 +66,12 @@ gds: $(BUILD)/cfr.gds
 congestion: $(BUILD)/8_place.odb flow/congestion.tcl flow/congestion_picture.tcl
 	$(LAYOUT) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 || { tail -20 $(BUILD)/congestion.log; exit 1; }
 	$(HEATMAP) flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1 || { tail -20 $(BUILD)/congestion_picture.log; exit 1; }
-	python3 scripts/thumbnail.py $(BUILD)/reports/congestion_place_full.png $(BUILD)/reports/congestion_place.png
+	python3 scripts/thumbnail.py $(BUILD)/reports/congestion_8_place_full.png $(BUILD)/reports/congestion_place.png
+
+# the picture of the same on the repaired placement that detailed routing starts from
+congestion-routed: $(BUILD)/10_route_global.odb flow/congestion_picture.tcl
+	CFR_CONGESTION_STAGE=10_route_global $(HEATMAP) flow/congestion_picture.tcl > $(BUILD)/congestion_routed.log 2>&1 || { tail -20 $(BUILD)/congestion_routed.log; exit 1; }
+	python3 scripts/thumbnail.py $(BUILD)/reports/congestion_10_route_global_full.png $(BUILD)/reports/congestion_route.png
 
 # picture of the routed layout
 $(BUILD)/reports/route.png: $(BUILD)/12_eco.odb flow/picture_route.tcl

@@ -28,6 +28,12 @@ set height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
 
+# the outline frozen with the RTL, which chip integration plans against
+set die_area [expr {($width + 2 * $core_margin) * ($height + 2 * $core_margin)}]
+if {$die_area > $die_area_max} {
+  error [format "die of %.0f um2 is larger than the frozen outline of %.0f um2" $die_area $die_area_max]
+}
+
 set lx $core_margin
 set ly $core_margin
 initialize_floorplan -site asap7sc7p5t \

@@ -152,15 +152,15 @@ put d128_0 [expr {$column_x(acc0) - [width d128_0]}] [up [expr {$y0 + [tall d256
 put d256_1 [up [expr {$column_x(acc1) + $acc_width}] $x0 0.054] $y0 MY
 put d128_1 [up [expr {$column_x(acc1) + $acc_width}] $x0 0.054] [up [expr {$y0 + [tall d256_1]}] $y0 $row_height] MY
 
-# accumulators against the north edge, pins facing the MAC array
-put cur0 $column_x(acc0) [expr {$y1 - [tall cur0]}] MY
+# accumulators below the north channel, pins facing the MAC array
+put cur0 $column_x(acc0) [expr {$y1 - $north_channel - [tall cur0]}] MY
 put cum0 $column_x(acc0) [expr {[dbu [[$memory(cur0) getBBox] yMin]] - [tall cum0]}] MY
-put cur1 $column_x(acc1) [expr {$y1 - [tall cur1]}] R0
+put cur1 $column_x(acc1) [expr {$y1 - $north_channel - [tall cur1]}] R0
 put cum1 $column_x(acc1) [expr {[dbu [[$memory(cur1) getBBox] yMin]] - [tall cum1]}] R0
 
-# coefficient memory at the north edge in the middle of the centre, pins facing the loader
+# coefficient memory below the north channel in the middle of the centre, pins facing the loader
 set centre_middle [expr {$column_x(centre) + $span(centre) / 2}]
-put coef [expr {$centre_middle - [width coef] / 2}] [expr {$y1 - [tall coef]}] R0
+put coef [expr {$centre_middle - [width coef] / 2}] [expr {$y1 - $north_channel - [tall coef]}] R0
 
 # halos: wider on the pin edge
 foreach role [array names memory] {

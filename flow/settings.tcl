@@ -12,7 +12,10 @@ set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
 set utilization 0.63
 set aspect 1.5
 set core_margin 2.16
+set die_area_max 87500
 set channel_min 14.0
+# the north memories stand this far below the core edge, so that wires can cross above them on M2 and M4
+set north_channel 2.16
 # fakerams need 50 ps of hold on every input, up to five buffers each
 set hold_buffers_per_input 5
 set channel_density 0.5
