@@ -14,9 +14,12 @@ PROVE_VERSION = eqcheck --version
 # pictures: OpenROAD's own viewer, off screen
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-# thread counts, pinned so that runs repeat
+# thread counts: synthesis and the layout stages always run on 8, whatever THREADS a make call gives,
+# so that a layout never depends on the command line (4 and 8 gave the same layout, run 014);
+# THREADS serves sign-off and the simulator
 THREADS = 4
-export CFR_THREADS = $(THREADS)
+override FLOW_THREADS = 8
+export CFR_THREADS = $(FLOW_THREADS)
 export CFR_HOOKS = tools/hooks
 
 # simulation: poppy, four-state, for the project's own benches
