@@ -1,6 +1,7 @@
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -195,18 +196,21 @@ ci-placed:
 # after a change that moves them.
 SIGNOFF_THREADS = 2
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)), --record)
+# RELEASE=1 adds sign-off's release bars, under which nothing may be open
+SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)), --release)
 signoff:
 	@python3 -c 'import sys, tomllib; files = tomllib.load(open("signoff/cfr.toml", "rb")).get("files", {}); \
 	  sys.exit(None if (files.get("def"), files.get("gds")) == ("$(BUILD)/13_finish.def", "$(BUILD)/cfr.gds") else \
 	  "signoff/cfr.toml must name def = \"$(BUILD)/13_finish.def\" and gds = \"$(BUILD)/cfr.gds\" under [files]")'
 	@echo "commit $$(git describe --always --dirty)"
 	$(MAKE) gds
+	$(MAKE) views
 	@passed=""; failed=""; \
 	mkdir -p build/signoff; \
-	echo "== signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)"; \
-	if signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD) 2>&1 | tee build/signoff/cfr.log && tail -1 build/signoff/cfr.log | grep -Eq "^SIGNOFF (PASS|OPEN)"; \
+	echo "== signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)$(SIGNOFF_RELEASE)"; \
+	if signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)$(SIGNOFF_RELEASE) 2>&1 | tee build/signoff/cfr.log && tail -1 build/signoff/cfr.log | grep -Eq "^SIGNOFF (PASS|OPEN)"; \
 	then passed="$$passed signoff"; else failed="$$failed signoff"; fi; \
-	for name in "checks STAGE=13_finish" clock-check-routed; do \
+	for name in "checks STAGE=13_finish" clock-check-routed views-check; do \
 	  echo "== make $$name"; if $(MAKE) --no-print-directory $$name; then passed="$$passed $${name%% *}"; else failed="$$failed $${name%% *}"; fi; \
 	done; \
 	echo "passed:$${passed:- none}"; \

@@ -90,6 +90,15 @@ what = "unread_input"
 names = ["coef_tdata[24]", "coef_tdata[25]", "coef_tdata[26]", "coef_tdata[27]", "coef_tdata[28]", "coef_tdata[29]", "coef_tdata[30]", "coef_tdata[31]"]
 reason = "a coefficient beat carries one 24-bit coefficient in bits 23:0; bits 31:24 are ignored (interface document, Ports and Coefficient input)"
 
+# the hand-off views (make views) equal the committed copies that chip integration takes
+[[rebuilt]]
+committed = "views/cfr.lef"
+built = "build/flow/views/cfr.lef"
+
+[[rebuilt]]
+committed = "views/cfr_*_nldm.lib"
+built = "build/flow/views/cfr_*_nldm.lib"
+
 [power]
 # bumps: written by scripts/bumps.py from the power grid, do not edit by hand
 sources.VDD = [["M9", 20.360, 16.032], ["M9", 20.360, 21.365], ["M9", 20.360, 26.698], ["M9", 20.360, 96.032], ["M9", 20.360, 101.365], ["M9", 20.360, 106.698], ["M9", 20.360, 176.032], ["M9", 20.360, 181.365], ["M9", 20.360, 186.698], ["M9", 63.560, 56.032], ["M9", 63.560, 61.365], ["M9", 63.560, 66.698], ["M9", 63.560, 136.032], ["M9", 63.560, 141.365], ["M9", 63.560, 146.698], ["M9", 63.560, 216.032], ["M9", 63.560, 221.365], ["M9", 63.560, 226.698], ["M9", 106.760, 16.032], ["M9", 106.760, 21.365], ["M9", 106.760, 26.698], ["M9", 95.960, 16.032], ["M9", 95.960, 21.365], ["M9", 95.960, 26.698], ["M9", 106.760, 96.032], ["M9", 106.760, 101.365], ["M9", 106.760, 106.698], ["M9", 95.960, 96.032], ["M9", 95.960, 101.365], ["M9", 95.960, 106.698], ["M9", 106.760, 176.032], ["M9", 106.760, 181.365], ["M9", 106.760, 186.698], ["M9", 95.960, 176.032], ["M9", 95.960, 181.365], ["M9", 95.960, 186.698], ["M9", 139.160, 56.032], ["M9", 139.160, 61.365], ["M9", 139.160, 66.698], ["M9", 139.160, 136.032], ["M9", 139.160, 141.365], ["M9", 139.160, 146.698], ["M9", 139.160, 216.032], ["M9", 139.160, 221.365], ["M9", 139.160, 226.698], ["M9", 182.360, 16.032], ["M9", 182.360, 21.365], ["M9", 182.360, 26.698], ["M9", 182.360, 96.032], ["M9", 182.360, 101.365], ["M9", 182.360, 106.698], ["M9", 182.360, 176.032], ["M9", 182.360, 181.365], ["M9", 182.360, 186.698], ["M9", 225.560, 56.032], ["M9", 225.560, 61.365], ["M9", 225.560, 66.698], ["M9", 214.760, 56.032], ["M9", 214.760, 61.365], ["M9", 214.760, 66.698], ["M9", 225.560, 136.032], ["M9", 225.560, 141.365], ["M9", 225.560, 146.698], ["M9", 214.760, 136.032], ["M9", 214.760, 141.365], ["M9", 214.760, 146.698], ["M9", 225.560, 216.032], ["M9", 225.560, 221.365], ["M9", 225.560, 226.698], ["M9", 214.760, 216.032], ["M9", 214.760, 221.365], ["M9", 214.760, 226.698], ["M9", 268.760, 16.032], ["M9", 268.760, 21.365], ["M9", 268.760, 26.698], ["M9", 257.960, 16.032], ["M9", 257.960, 21.365], ["M9", 257.960, 26.698], ["M9", 268.760, 96.032], ["M9", 268.760, 101.365], ["M9", 268.760, 106.698], ["M9", 257.960, 96.032], ["M9", 257.960, 101.365], ["M9", 257.960, 106.698], ["M9", 268.760, 176.032], ["M9", 268.760, 181.365], ["M9", 268.760, 186.698], ["M9", 257.960, 176.032], ["M9", 257.960, 181.365], ["M9", 257.960, 186.698], ["M9", 301.160, 56.032], ["M9", 301.160, 61.365], ["M9", 301.160, 66.698], ["M9", 301.160, 136.032], ["M9", 301.160, 141.365], ["M9", 301.160, 146.698], ["M9", 301.160, 216.032], ["M9", 301.160, 221.365], ["M9", 301.160, 226.698], ["M9", 344.360, 16.032], ["M9", 344.360, 21.365], ["M9", 344.360, 26.698], ["M9", 333.560, 16.032], ["M9", 333.560, 21.365], ["M9", 333.560, 26.698], ["M9", 344.360, 96.032], ["M9", 344.360, 101.365], ["M9", 344.360, 106.698], ["M9", 333.560, 96.032], ["M9", 333.560, 101.365], ["M9", 333.560, 106.698], ["M9", 344.360, 176.032], ["M9", 344.360, 181.365], ["M9", 344.360, 186.698], ["M9", 333.560, 176.032], ["M9", 333.560, 181.365], ["M9", 333.560, 186.698]]
