@@ -6,7 +6,7 @@ include scripts/views.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion congestion-routed clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad bumps bumps-check early early-routed signoff-ci signoff ci ci-placed FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion congestion-routed clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad worst-paths bumps bumps-check early early-routed signoff-ci signoff ci ci-placed FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -122,6 +122,12 @@ bumps-check: $(BUILD)/4_pdn.odb
 # the check reads the reports as they stand and never starts a layout stage
 route-check:
 	python3 scripts/route_check.py $(BUILD)/reports
+
+# the worst setup paths at SS on the finished layout, by unit, memory and share of wire delay
+MACRO_MASTERS = fakeram7_2048x39 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+worst-paths: $(BUILD)/13_finish.odb scripts/worst_paths.tcl scripts/worst_paths.py
+	CFR_PATHS_OUT=$(BUILD)/reports/worst_paths.rpt $(LAYOUT) scripts/worst_paths.tcl > $(BUILD)/worst_paths.log 2>&1 || { tail -20 $(BUILD)/worst_paths.log; exit 1; }
+	python3 scripts/worst_paths.py $(BUILD)/reports/worst_paths.rpt 20 $(MACRO_MASTERS) | tee $(BUILD)/reports/worst_paths.txt
 
 # the same check on doctored copies of the reports, each of which must fail: one router violation
 # added with no open items, the slack line dropped, and a row for the router while it is clean
