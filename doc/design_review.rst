@@ -238,3 +238,101 @@ Second review
        between the clocks in both directions.
      - The constraints (``clk`` to ``clk_cfg`` uncertainty) and sign-off
        timing in mode ``func``.
+
+Closure findings
+----------------
+
+Findings from reading the layout and sign-off runs 012 and 013 of the runs
+table, each with its cause as measured and the run that shows the fix or
+the reason it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 20
+     - Global routing ended with 7 gcell edges over the adjusted capacity
+       at the north end of ``u_macs.u_acc_cur[0]`` and the core edge above
+       it (4 in run 012), and detailed routing started anyway. The
+       accumulators and the coefficient memory stood flush with the north
+       core edge (top at 239.76 um, core edge at 240.03 um) and the
+       register port's pins were spread over the top of ``u_acc_cur[0]``,
+       so about 100 nets crossed the macro where only M6 and the 2.4 um of
+       the margin carry horizontal wires, and met the macro's own pin
+       escapes at its east corner.
+     - minor
+     - The north memories stand 2.16 um below the core edge, and north and
+       south pins keep clear of any memory within 14 um of their edge and
+       of its pin halo (plan, Floorplan). Either change alone left 4 and 1
+       edges; both together leave none.
+     - Run 014: global routing ends with no overflow; congestion maps
+       before and after.
+   * - 21
+     - The SLVT share moved from 29.2% (run 012) to 22.0% (run 013) and the
+       placed WNS with ideal clocks from -33.7 ps (run 010) to -62.5 ps
+       (run 011) with unchanged settings.
+     - minor
+     - Measured, not a thread count or order effect: rebuilds at 4 and 8
+       threads gave the same DEF at every stage. The SLVT share moved with
+       the register file grid, which changes placement repair from its
+       first buffering step (repair reads the supply rails); the WNS moved
+       with the scan stitch change between the two runs (one chain's last
+       two flops swapped), which changes the first repair step. The flow's
+       thread count is pinned at 8 all the same (plan, Flow).
+     - Run 014: rebuilds of runs 012, 010 and 011 reproduce their
+       figures; two rebuilds of the closing layout from empty folders give
+       the same DEF at every stage.
+   * - 22
+     - ``make signoff`` always passed ``--record``, so the record check was
+       N/A in run 013 and no rebuild had been compared with the committed
+       figures.
+     - serious
+     - A plain ``make signoff`` compares; ``RECORD=1`` records.
+     - Run 016: the record check compares the closing run with the figures
+       that run 015 recorded.
+   * - 23
+     - Setup margin at SS was +7.6 ps in sign-off of run 013, and the flow's
+       figure fell by 11 ps when the register files got their own M7, M6
+       and M5 straps, on lane 1's FFT path beside them.
+     - minor
+     - Measured, no change to the grid: the worst 20 SS paths of run 013
+       were register-to-register inside the lanes' FFT and clipper (and
+       two port paths), none through a memory, with 0.5 to 2% of their
+       delay in wires; lane 1's worst FFT path lay about 48 um from the
+       nearest register file, out of reach of its straps. The fall came
+       from placement repair taking another course (finding 21).
+     - Run 014: worst 20 SS paths of the closing layout, worst +18.4 ps in
+       the flow, none through a memory, wire share at most 5.4%.
+   * - 24
+     - The insertion and skew script (``make clock-check-routed``) had
+       never failed on a broken input of its own.
+     - minor
+     - ``make clock-check-bad``, a prerequisite of
+       ``clock-check-routed``: a copy of the routed database with ``clk``'s
+       largest leaf buffer moved 153.9 um from its sinks and its nets
+       routed again must fail.
+     - Run 014: the broken copy misses SS insertion (404.1 ps) and skew
+       (100.5 ps); the closing layout passes.
+   * - 25
+     - ``scripts/clock_tree.py`` named the layout tool's command in a
+       default.
+     - minor
+     - The command comes from the tools include, and ``--layout`` is
+       required.
+     - Run 014: ``make clock-check-routed``.
+   * - 26
+     - The plan's sizing section gave ``LANES`` but not the size that
+       synthesis gave, and the README's cell row did not give the size
+       check's real bound.
+     - minor
+     - The plan states the synthesized count by unit at ``LANES = 2``
+       (147,778 cells against the 84,000 estimate), why one lane does not
+       serve (45,249 cycles a symbol against the 26,000-cycle goal), and
+       derives the outline from it; the README gives the bound of 1.5
+       times 168,000.
+     - Plan, Sizing and Floorplan; README, targets.

@@ -26,6 +26,54 @@ The sizing parameter is ``LANES``, the number of transform lanes, with a
 range of 1 to 2. The block is built with ``LANES = 2``. Every figure in this
 document is for two lanes unless it says otherwise.
 
+``LANES`` stays at 2 because one lane takes 45,249 cycles a symbol in the
+reference model's schedule, against the goal of 26,000 (two lanes take
+25,190). At ``LANES = 2`` synthesis gives 147,778 cells, 28,956 of them
+registers, against the early estimate of 84,000. The limits cap the planned
+count at 168,000, and sign-off's size check allows 1.5 times that. The cells
+by unit (synthesis of the frozen RTL, run 013):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops and clock gates
+     - area (um2)
+   * - ``u_lane[0]``, ``u_lane[1]`` (each)
+     - 37,174
+     - 8,706
+     - 5,806
+   * - ``u_budget``
+     - 40,004
+     - 6,714
+     - 5,799
+   * - ``u_seq``
+     - 14,961
+     - 4,586
+     - 2,517
+   * - ``u_macs`` without the register file
+     - 12,861
+     - 1,476
+     - 1,858
+   * - ``u_macs.u_coef_rf``
+     - 2,923
+     - 2,712
+     - 795
+   * - ``u_coef``, ``u_csr``, ``u_status``, resets and top
+     - 2,665
+     - 917
+     - 398
+   * - total
+     - 147,762
+     - 33,817
+     - 22,980
+
+The table counts the synthesized netlist as the flow reads it, with the
+4,862 clock gates among the sequential cells, so its total differs by a few
+cells from synthesis's own count. The outline (Floorplan derivation) is
+derived from the cell area of this netlist.
+
 Clocks, resets and modes
 ------------------------
 
@@ -614,15 +662,19 @@ the skew allowed between the two clock ports.
 Floorplan derivation
 --------------------
 
-The figures below come from the layout flow's reports of run 006 (runs
+The figures below come from the layout flow's reports of run 013 (runs
 table). The cell area is that of the synthesized netlist with every plain
-flop counted as its scan twin (25,314 um2), and the macros take 28,374 um2.
+flop counted as its scan twin (25,091 um2), and the macros take 28,374 um2.
 At 63% utilization and a width to height ratio of 1.5 the core is
-357.480 by 238.410 um, on whole sites and rows, and the die adds a margin
-of 2.16 um (eight rows) on each side, 361.800 by 242.730 um. After
-placement repair the standard cells take 26,660 um2, so cells, taps and
-macros fill 64.6% of the core. The clock tree and the hold buffers of
-run 008 bring the cells to 28,885 um2 and the fill of the core to 67%.
+356.778 by 237.870 um (84,867 um2), on whole sites and rows, and the die
+adds a margin of 2.16 um (eight rows) on each side, 361.098 by 242.190 um
+(87,454 um2). After the ECO the standard cells take 28,032 um2, and cells,
+taps and macros fill 66.9% of the core.
+
+The die must stay within the outline frozen with the RTL, 87,500 um2 (a goal
+of the limits), because chip integration plans against it. The floorplan
+stage stops when the derived die is larger, so a change that adds cell area
+must fit at a higher utilization inside the same outline.
 
 The columns are set from west to east. The grid memories take their own
 widths and the accumulator columns the width of a 256x128 macro. The rest
@@ -645,26 +697,26 @@ side.
      -
    * - lane 0 logic
      - 84.966
-     - 39.636
-     - 6,418
+     - 39.204
+     - 6,321
    * - west accumulators
-     - 124.602
+     - 124.170
      - 16.720
      -
    * - centre
-     - 141.322
-     - 79.156
-     - 12,802
+     - 140.890
+     - 79.318
+     - 12,772
    * - east accumulators
-     - 220.478
+     - 220.208
      - 16.720
      -
    * - lane 1 logic
-     - 237.198
-     - 39.636
-     - 6,418
+     - 236.928
+     - 39.204
+     - 6,321
    * - lane 1 memories
-     - 276.834
+     - 276.132
      - 82.806
      -
 
@@ -675,8 +727,13 @@ memory input. With a pin-edge halo of 2.16 um on each side the channel is
 21.82 um wide, which leaves rows of more than 14 um for taps. The delay
 memories stand on the south edge of each lane column, stacked, with their
 backs to the accumulator column and their pins facing the lane. The
-coefficient memory stands against the north edge in the middle of the
-centre.
+coefficient memory stands in the middle of the centre. The accumulators
+and the coefficient memory stand 2.16 um (``north_channel``) below the north
+core edge rather than flush with it: flush, the core margin above them left
+only M6 and the margin's 2.4 um for the horizontal wires that the register
+port's pins over them need, and global routing of run 013 ended with 7
+gcell edges over capacity at the north end of ``u_macs.u_acc_cur[0]``
+(run 014 of the runs table).
 
 A memory whose M4 pins would lie between M4 tracks is moved down by less
 than one track (0.048 um), because the router reaches those pins only on
@@ -699,7 +756,10 @@ coefficient memory (41.9 um square in run 006).
 The pins follow the interface table. Side edges carry their pins on M4 and
 the north and south edges on M5, the lowest layers that run across each
 edge above the rails and the cells' own M1 to M3 shapes. Each interface is
-spread evenly over its span. The grid and output streams lie above the
+spread evenly over the parts of its span that no memory near its edge
+covers: on the north and south edges a memory closer to the core edge than
+``channel_min`` keeps the pins out of its width and its pin halo on either
+side. The grid and output streams lie above the
 grid memories, the register port west of the north centre and the
 coefficient stream east of it, the scan ports along the south edge between
 the two memory blocks.
@@ -720,6 +780,19 @@ the database of the stage before and writes its own, with a DEF beside it.
 A stage is redone when the content of one of its inputs changes. The tools
 and their options are named in ``tools/``, whose README says which tool
 runs each step.
+
+Synthesis and every layout stage run on 8 threads, a count that the tools
+include pins and that make's command line cannot change, in CI and in
+``make signoff`` as anywhere else. Rebuilds from empty folders at 4 and at 8
+threads gave the same DEF at every stage (run 014), so the layout does not
+depend on the count; it is pinned so that it never can, and 8 is the
+fastest count that leaves room on the machine for a second run beside it.
+The moves of run 013's figures with unchanged settings came from inputs,
+not from the thread count or from what ran before: the grid over the
+register files changed what placement repair does from its first buffering
+step on, since repair reads the supply rails, and the scan stitch change
+between runs 010 and 011 changed one chain's last two flops and with them
+the first repair step (run 014).
 
 .. list-table::
    :header-rows: 1
