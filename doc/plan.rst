@@ -662,14 +662,14 @@ the skew allowed between the two clock ports.
 Floorplan derivation
 --------------------
 
-The figures below come from the layout flow's reports of run 013 (runs
-table). The cell area is that of the synthesized netlist with every plain
+The figures below come from the layout flow's reports of run 014 (runs
+table), whose floorplan equals that of run 013. The cell area is that of the synthesized netlist with every plain
 flop counted as its scan twin (25,091 um2), and the macros take 28,374 um2.
 At 63% utilization and a width to height ratio of 1.5 the core is
 356.778 by 237.870 um (84,867 um2), on whole sites and rows, and the die
 adds a margin of 2.16 um (eight rows) on each side, 361.098 by 242.190 um
-(87,454 um2). After the ECO the standard cells take 28,032 um2, and cells,
-taps and macros fill 66.9% of the core.
+(87,454 um2). After the ECO the standard cells take 28,175 um2, and cells,
+taps and macros fill 67.0% of the core.
 
 The die must stay within the outline frozen with the RTL, 87,500 um2 (a goal
 of the limits), because chip integration plans against it. The floorplan
