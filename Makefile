@@ -174,9 +174,10 @@ reset-check:
 
 # CI: the model, the reset check, sign-off's checks of the RTL and the bench (with coverage and mutants),
 # the flow at full size through detailed routing and the ECO stage, the router and slack check against
-# the open items, the early sign-off and the equivalence proof of the routed netlist, and the floorplan
-# check; every step runs after a failure too, but those that read the layout only after a flow that finished
-CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check
+# the open items, the early sign-off and the equivalence proof of the routed netlist, the floorplan
+# check, and the finished layout's views with their check; every step runs after a failure too, but
+# those that read the layout only after a flow that finished
+CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check finish views-check
 ci:
 	@passed=""; failed=""; \
 	step() { echo "== make $$*"; if $(MAKE) --no-print-directory "$$@"; then passed="$$passed $$1"; else failed="$$failed $$1"; return 1; fi; }; \
