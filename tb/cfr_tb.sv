@@ -400,13 +400,20 @@ module cfr_tb;
   // symbol s into the sources and the expected output, from tone_grid,
   // tone_coef (group 3, which holds tone 144) and settings
   longint first_error [4][2];
+  longint first_cumulative [4][2];
+  longint second_error [4][2];
 
   function automatic void tone_symbol(int s, output int scales [2]);
     tone_work = tone_grid;
     for (int u = 0; u < 4; u++) tone_cumulative[u] = '{0, 0};
     for (int i = 0; i < 2; i++) begin
       scales[i] = tone_iteration(s);
-      if (i == 0) first_error = tone_error;
+      if (i == 0) begin
+        first_error = tone_error;
+        first_cumulative = tone_cumulative;
+      end else begin
+        second_error = tone_error;
+      end
     end
 
     for (int a = 0; a < 16; a++) begin
@@ -423,10 +430,33 @@ module cfr_tb;
     end
   endfunction
 
+  function automatic longint energy_of(longint error [2]);
+    return error[0] * error[0] + error[1] * error[1];
+  endfunction
+
+  // smallest reference power whose budget is at least b
+  function automatic logic [31:0] pref_for(longint b, logic [1:0] mod);
+    longint k [4] = '{2007, 1024, 419, 80};
+    longint pref;
+    pref = ((b << 16) + k[mod] - 1) / k[mod];
+    if (pref > 64'hFFFF_FFFF) fail($sformatf("budget edge: no reference power gives a budget of %0d", b));
+    return 32'(pref);
+  endfunction
+
+  // tone 144 on antennas other than those chosen
+  function automatic void tone_filler();
+    for (int a = 0; a < 16; a++) begin
+      tone_grid[a] = '{1111 * a - 9000, 7000 - 1717 * a};
+      for (int u = 0; u < 4; u++) tone_coef[a][u] = '{0, 0};
+    end
+  endfunction
+
   // Budget edge. Six antennas clip to a bin 0 of (32767, D) whose projection
   // for user 1 lies within 64 of a round11 step in I (pI 960 to 1023), and
   // user 1's error is (0, eQ). Its budget is set so that scale 7 passes with
   // equality, so one LSB more error in any of those products gives scale 6.
+  // Users 0 and 2 pass scale 7 with less than 64 to spare in 64 B, so that
+  // either fails 7 as soon as its error energy grows by 2.
   task automatic budget_edge(input int s);
     // a sized cast of a signed number keeps its sign, so the antennas stay
     // apart as unsigned indices (4'(9) would index -7)
@@ -434,33 +464,86 @@ module cfr_tb;
     longint chosen [6][4] = '{'{-32768, 9216, 2, -7}, '{-32768, 24064, 25, -34}, '{-32768, 4608, 11, -78},
                               '{-32768, -3584, 16, 146}, '{-32768, 13824, 38, -90}, '{-32768, -4608, 2, 14}};
     int scales [2];
-    longint energy;
-    for (int a = 0; a < 16; a++) begin
-      tone_grid[a] = '{1111 * a - 9000, 7000 - 1717 * a};
-      for (int u = 0; u < 4; u++) tone_coef[a][u] = '{0, 0};
-    end
+    longint energy [4];
+    tone_filler();
     foreach (chosen[i]) begin
       tone_grid[antenna[i]] = '{chosen[i][0], chosen[i][1]};
       tone_coef[antenna[i]][1] = '{chosen[i][2], chosen[i][3]};
     end
+
+    // User 0 on antenna 3, D = (32767, -24064). The radix-8 digit of bits
+    // 11:8 of cI = 290 is +1, so that digit's row holds DI itself, and
+    // pI = -2850 lies less than 512 above the round11 step at -3072: the
+    // term is (-1, -9727), and a row one LSB of DI short gives -2 in I.
+    tone_coef[3][0] = '{290, -395};
+    // User 2: antenna 0 gives pQ = -72415232, whose term clamps to -32768 in
+    // Q, and antenna 9 brings the error back to (4, -94), so a term clamped
+    // to any other value moves the error far from its budget.
+    tone_coef[0][2] = '{576, -2048};
+    tone_coef[9][2] = '{221, 2018};
+
     settings[10 * s] = 0;
     settings[10 * s + 1] = 9;
     for (int u = 0; u < 4; u++) begin
-      settings[10 * s + 2 + u] = 1;
+      settings[10 * s + 2 + u] = (u == 0) ? 0 : 1;
       settings[10 * s + 6 + u] = 0;
     end
 
-    // a first pass gives user 1's error, from which its budget follows
+    // a first pass gives the errors, from which the budgets follow
     tone_symbol(s, scales);
-    energy = first_error[1][0] * first_error[1][0] + first_error[1][1] * first_error[1][1];
-    if (first_error[1][0] != 0 || (49 * energy) % 64 != 0)
+    for (int u = 0; u < 4; u++) energy[u] = energy_of(first_error[u]);
+    if (first_error[1][0] != 0 || (49 * energy[1]) % 64 != 0)
       fail($sformatf("budget edge: user 1 error (%0d, %0d) allows no exact budget", first_error[1][0], first_error[1][1]));
+    if (first_error[0][0] != -1 || first_error[2][0] != 4 || first_error[3][0] != 0 || first_error[3][1] != 0)
+      fail($sformatf("budget edge: errors (%0d, %0d), (%0d, %0d) and (%0d, %0d) of users 0, 2 and 3", first_error[0][0],
+                     first_error[0][1], first_error[2][0], first_error[2][1], first_error[3][0], first_error[3][1]));
     // K is 1024 for 16QAM, so the budget is Pref / 64
-    settings[10 * s + 7] = 32'(49 * energy);
+    settings[10 * s + 7] = 32'(49 * energy[1]);
+    settings[10 * s + 6] = pref_for((49 * energy[0] + 63) / 64, 0);
+    settings[10 * s + 8] = pref_for((49 * energy[2] + 63) / 64, 1);
     tone_symbol(s, scales);
     if (scales[0] != 7) fail($sformatf("budget edge: scale %0d in the first iteration, 7 intended", scales[0]));
     $display("budget edge: user 1 error (%0d, %0d), budget %0d, scales %0d and %0d", first_error[1][0],
-             first_error[1][1], 49 * energy / 64, scales[0], scales[1]);
+             first_error[1][1], 49 * energy[1] / 64, scales[0], scales[1]);
+    $display("budget edge: user 0 error (%0d, %0d), user 2 error (%0d, %0d), budgets %0d and %0d", first_error[0][0],
+             first_error[0][1], first_error[2][0], first_error[2][1],
+             user_budget(settings[10 * s + 6], 2'd0), user_budget(settings[10 * s + 8], 2'd1));
+  endtask
+
+  // Second budget edge, on the second iteration. User 0 alone, on antenna 5,
+  // enters it with a cumulative error m and a current error e of several
+  // thousand LSB each, and its budget makes scale 1 pass with equality
+  // (64 A + 16 X + E = 64 B), so that any error that raises the product X
+  // fails scale 1. Every other user passes every scale.
+  task automatic budget_edge_second(input int s);
+    int scales [2];
+    longint m [2];
+    longint e [2];
+    longint boundary;
+    tone_filler();
+    tone_grid[5] = '{26119, 6467};
+    tone_coef[5][0] = '{-1172, 1288};
+    settings[10 * s] = 0;
+    settings[10 * s + 1] = 5;
+    for (int u = 0; u < 4; u++) begin
+      settings[10 * s + 2 + u] = 0;
+      settings[10 * s + 6 + u] = 32'hFFFF_FFFF;
+    end
+
+    // with every budget at its largest the first iteration gives scale 3,
+    // which the final budget keeps
+    tone_symbol(s, scales);
+    m = first_cumulative[0];
+    e = second_error[0];
+    boundary = 64 * energy_of(m) + 16 * (m[0] * e[0] + m[1] * e[1]) + energy_of(e);
+    if (scales[0] != 3 || boundary % 64 != 0)
+      fail($sformatf("second budget edge: scale %0d and boundary %0d", scales[0], boundary));
+    settings[10 * s + 6] = pref_for(boundary / 64, 0);
+    tone_symbol(s, scales);
+    if (scales[0] != 3 || scales[1] != 1)
+      fail($sformatf("second budget edge: scales %0d and %0d, 3 and 1 intended", scales[0], scales[1]));
+    $display("second budget edge: user 0 cumulative error (%0d, %0d), error (%0d, %0d), budget %0d, scales %0d and %0d",
+             m[0], m[1], e[0], e[1], boundary / 64, scales[0], scales[1]);
   endtask
 
   // registers
@@ -747,6 +830,8 @@ module cfr_tb;
   task automatic test_budget();
     load_case("budget");
     budget_edge(symbols);
+    symbols++;
+    budget_edge_second(symbols);
     symbols++;
     power_on();
     u_coef.junk_mask = 32'hFF00_0000;
@@ -1318,7 +1403,7 @@ module cfr_tb;
       "reset_cfg":  limit = 90000;
       "stalls":     limit = 120000;
       "swap":       limit = 110000;
-      "budget":     limit = 80000;
+      "budget":     limit = 110000;
       "saturation": limit = 50000;
       "residual":   limit = 80000;
       "secded":     limit = 80000;
