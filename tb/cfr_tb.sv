@@ -892,9 +892,28 @@ module cfr_tb;
     reg_expect(SYMBOL_COUNT, 0, 32'hFFFF, "idle end");
     reg_expect(SYMBOL_CYCLES, 0, 32'hFFFF, "idle end");
     if (u_sink.total != 0) fail($sformatf("idle: %0d output beats", u_sink.total));
+
+    // no set has been received, so the symbol waits with its grid loaded
     expect_symbol(0);
-    run_symbols(0);
+    fork
+      watch_symbols(0, 0, 0);
+    join_none
+    send_symbol(0);
+    repeat (2000) @(posedge clk);
+    reg_expect(STATUS, BUSY, '1, "grid loaded without a set");
+    if (u_sink.total != 0) fail("idle: output before the set arrived");
+    send_set(0);
+    wait_output(0);
+    repeat (60) @(posedge clk);
     reg_expect(STATUS, SYMBOL_DONE, '1 ^ SLOT_VALID ^ ACTIVE_SLOT, "after the symbol");
+
+    // an early grid_tlast before the first antenna is complete drops the
+    // grid before it can start, and busy falls
+    u_grid.send(0, GRID_BEATS, 100, GRID_BEATS - 1);
+    repeat (200) @(posedge clk);
+    reg_expect(STATUS, SYMBOL_DONE | GRID_FRAMING, '1 ^ SLOT_VALID ^ ACTIVE_SLOT, "early grid_tlast after the symbol");
+    check_counters(0, 0, GRID_BEATS - 101, 0, "early grid_tlast after the symbol");
+    if (u_sink.total != SYMBOL_BEATS) fail("idle: output from a dropped grid");
   endtask
 
   task automatic test_swap();
