@@ -643,6 +643,12 @@ module cfr_tb;
     return 96 * lane_antenna + tone / 3;
   endfunction
 
+  // distortion-grid word of a tone in one lane: macro (k + 1) mod 3,
+  // word 768 + 96 a + ((k + 1) / 3) mod 96
+  function automatic int distortion_word(int lane_antenna, int tone);
+    return 768 + 96 * lane_antenna + ((tone + 1) / 3) % 96;
+  endfunction
+
   // resets
   task automatic power_on(input bit clear = 1);
     rst_n = 1'b0;
@@ -1223,12 +1229,17 @@ module cfr_tb;
         if (u_sink.total != SYMBOL_BEATS) fail("reset_cfg: output while enable was clear");
         reg_expect(STATUS, 0, BUSY, "enable clear");
         grid_closed = 0;
+        // a corrected error in the distortion word of lane 1, antenna 1,
+        // tone 0, sign bit of Q: written in the first iteration, read in the second
+        reg_write(INJECT, inject_word(distortion_word(0, 0), 1, 2, 31, 0, 0));
+        command(ARM_INJECT);
         program_symbol(1);
         reg_write(CTRL, 1);
       end
     join
     wait_output(1);
     repeat (60) @(posedge clk);
+    check_counters(3, 0, 0, 0, "after symbol 1");
 
     // with core_reset set, a reset of the register bank issues no clear
     command(CLEAR_CORE_RESET);
