@@ -293,7 +293,7 @@ the reason it stands.
        figures.
      - serious
      - A plain ``make signoff`` compares; ``RECORD=1`` records.
-     - Run 016: the record check compares the closing run with the figures
+     - Run 017: the record check compares the closing run with the figures
        that run 015 recorded.
    * - 23
      - Setup margin at SS was +7.6 ps in sign-off of run 013, and the flow's
