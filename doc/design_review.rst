@@ -293,8 +293,10 @@ the reason it stands.
        figures.
      - serious
      - A plain ``make signoff`` compares; ``RECORD=1`` records.
-     - Run 017: the record check compares the closing run with the figures
-       that run 015 recorded.
+     - Run 017: ``make signoff RELEASE=1`` ran ``signoff run
+       signoff/cfr.toml -j 2 --release``, without ``--record``; that run
+       did not end, so no record comparison has yet been made against the
+       figures that run 015 recorded.
    * - 23
      - Setup margin at SS was +7.6 ps in sign-off of run 013, and the flow's
        figure fell by 11 ps when the register files got their own M7, M6
@@ -314,10 +316,10 @@ the reason it stands.
      - minor
      - ``make clock-check-bad``, a prerequisite of
        ``clock-check-routed``: a copy of the routed database with ``clk``'s
-       largest leaf buffer moved 153.9 um from its sinks and its nets
+       largest leaf buffer moved 153.7 um from its sinks and its nets
        routed again must fail.
-     - Run 014: the broken copy misses SS insertion (404.1 ps) and skew
-       (100.5 ps); the closing layout passes.
+     - Run 014: the broken copy misses SS insertion (433.6 ps) and skew
+       (139.7 ps); the closing layout passes.
    * - 25
      - ``scripts/clock_tree.py`` named the layout tool's command in a
        default.

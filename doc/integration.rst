@@ -4,8 +4,9 @@ Llanquihue-CFR integration
 ``cfr`` is delivered as one flat ASAP7 macro with its signal pins on M4 and
 M5 at the die edge and its supply pins on M9. This document gives what the
 chip around it needs to place, power and time it. Figures come from the
-layout of run 014 (runs table), which the closing sign-off run signed off;
-its outline is frozen with the RTL.
+layout of run 014 (runs table), the candidate for release 1.0, which is
+not yet signed off as a whole (release notes); its outline is frozen with
+the RTL.
 
 Outline and orientation
 -----------------------
@@ -92,12 +93,12 @@ that run under it. The 117 feed points of each net are listed under
 ``[power] sources`` in ``signoff/cfr.toml`` (written by
 ``scripts/bumps.py`` from the grid).
 
-Fed so, the macro's own static drop at the SS workload is 2.48% of the
-supply on VDD and 2.21% on VSS (run 013, sign-off's ir check, with the
-same grid over the register files), against a limit of 3% per rail. The
-drops of the chip's grid and the macro's add, so the chip's own grid and
-bumps may take only the remaining 0.52% on VDD and 0.79% on VSS down to
-these feed points to stay within 3% overall.
+Fed so, the macro's own static drop at the workload is 2.42% of the
+supply on VDD and 2.51% on VSS (run 017, sign-off's ir check on the
+finished layout, with the register files' own grid), against a limit of
+3% per rail. The drops of the chip's grid and the macro's add, so the
+chip's own grid and bumps may take only the remaining 0.58% on VDD and
+0.49% on VSS down to these feed points to stay within 3% overall.
 
 Clocks
 ------
