@@ -13,8 +13,8 @@ release bars.
 The run did not end. At 17:10 UTC, 5 h 5 min into sign-off, every check
 that had ended had passed (26, with frozen and antenna N/A), and the drc
 check had judged 99 of its 185 windows; drc, mutants, goals and record had
-not ended. The session had to hand in before the run could end, and its
-end stops the run, so there is no verdict, no record comparison and no
+not ended. The machine's time for the run ran out before it could end and the run
+was stopped, so there is no verdict, no record comparison and no
 release. Nothing below is a SIGNOFF PASS.
 
 Flow
@@ -86,12 +86,12 @@ check ended at 16:23 (its tiles each held about 8 GB and two threads),
 more windows ended in the next 47 minutes. The windows thus waited mostly
 on the routing tiles and the gate-level simulations beside them, and at
 the later rate the rest of the check needed about 80 more minutes, past
-the session's hand-in. The whole of run 013 took 3 h 21 min on the same
+the time left for it. The whole of run 013 took 3 h 21 min on the same
 two threads; this run is on signoff 1.6d, on a new machine, and had a CI
 run beside it for 44 minutes, and which of these made it slower was not
 measured. The command itself used 14 GB, which with the routing tiles
 bounds the thread count on this 48 GB machine. The next whole run should
-run alone on the machine from the start of a session.
+run alone on the machine, with about six hours free for it.
 
 Project checks
 --------------
@@ -99,7 +99,7 @@ Project checks
 The project's checks of the routed stage come after sign-off in ``make
 signoff``, so this run never reached them. ``make checks STAGE=13_finish``
 ran instead in the CI clone, whose finished DEF has the same MD5 as this
-run's, and had not ended at hand-in (the idle power analysis was still
+run's, and had not ended when the run was stopped (the idle power analysis was still
 running; ``make clock-check-routed`` had not started)::
 
     PASS cfr_scan_tb: 24 chains, 2422 shifts, 29200 bits checked at scan_out
