@@ -14,4 +14,5 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,closure-layout,e828591,routed,18.4,0.0,10.0,0,0,56880,"north memories 2.16 um below the core edge and north and south pins clear of flush memories: global route overflow 0 (run 013: 7); flow figures after the ECO; two rebuilds from empty folders give the same DEF at every stage; SLVT 32.0%; worst 20 SS paths none through a memory, wire share at most 5.4%; clock check fails on a moved leaf buffer and passes on the layout; views built and checked"
 015,record,e828591,routed,20.6,0.0,9.0,0,0,56880,"sign-off's size, placement, routing, power, slack, constrained and exceptions checks on the closure layout with --record: setup +20.6 ps SS, hold +9.0 ps FF, wire length 980,034 um, workload power 170.2 mW at TT; figures renewed in runs/signoff.csv"
 016,draws,e828591,routed,,,,,,,"drc on four more draws of 185 windows (seeds 1 to 4) passes with only markers in rules that stock blocks break too; mutants draw 1 failed (24 of 30) and draw 2 passed; the testbench then catches six more survivors, so draws 1, 2 and the default pass (28, 27 and 26 of 30)"
-017,release-candidate,e828591,routed,18.4,0.0,10.0,0,0,56880,"make signoff RELEASE=1 from a clean checkout of fb0ed8e: layout rebuilt equal to run 014 (same DEF as a CI rebuild beside it); 26 sign-off checks passed and none failed, static drop 2.42% VDD and 2.51% VSS; the run did not end: drc had judged part of its 185 windows (median 7.5 min a window) when the run was stopped, so no verdict, project checks in part on the same layout,, no record comparison and no release"
+017,release-candidate,e828591,routed,18.4,0.0,10.0,0,0,56880,"make signoff RELEASE=1 from a clean checkout of fb0ed8e: layout rebuilt equal to run 014 (same DEF as a CI rebuild beside it); 26 sign-off checks passed and none failed, static drop 2.42% VDD and 2.51% VSS; the run did not end: drc had judged part of its 185 windows (median 7.5 min a window) when the run was stopped, so no verdict, project checks in part on the same layout, no record comparison and no release"
+018,release-3-threads,e828591,routed,18.4,0.0,10.0,0,0,56880,"make signoff RELEASE=1 SIGNOFF_THREADS=3 from a clean checkout of 1d6c580: layout rebuilt equal to run 014 (same DEF MD5); 25 sign-off checks passed and none failed by 13,200 s, drc at 112 of 185 windows; stopped when the machine restarted, so no verdict, no record comparison and no release; CI passed in 43.6 min on the same commit"
