@@ -293,10 +293,10 @@ the reason it stands.
        figures.
      - serious
      - A plain ``make signoff`` compares; ``RECORD=1`` records.
-     - Run 017: ``make signoff RELEASE=1`` ran ``signoff run
-       signoff/cfr.toml -j 2 --release``, without ``--record``; that run
-       did not end, so no record comparison has yet been made against the
-       figures that run 015 recorded.
+     - Run 019: ``make signoff RELEASE=1`` ran ``signoff run
+       signoff/cfr.toml -j 3 --release``, without ``--record``, and the
+       record check compared the 14 figures that run 015 recorded and
+       passed (runs 017 and 018 did not end).
    * - 23
      - Setup margin at SS was +7.6 ps in sign-off of run 013, and the flow's
        figure fell by 11 ps when the register files got their own M7, M6

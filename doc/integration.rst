@@ -4,9 +4,8 @@ Llanquihue-CFR integration
 ``cfr`` is delivered as one flat ASAP7 macro with its signal pins on M4 and
 M5 at the die edge and its supply pins on M9. This document gives what the
 chip around it needs to place, power and time it. Figures come from the
-layout of run 014 (runs table), the candidate for release 1.0, which is
-not yet signed off as a whole (release notes); its outline is frozen with
-the RTL.
+layout of run 014 (runs table), released as 1.0 and signed off whole by
+run 019 (release notes); its outline is frozen with the RTL.
 
 Outline and orientation
 -----------------------
@@ -94,7 +93,7 @@ that run under it. The 117 feed points of each net are listed under
 ``scripts/bumps.py`` from the grid).
 
 Fed so, the macro's own static drop at the workload is 2.42% of the
-supply on VDD and 2.51% on VSS (run 017, sign-off's ir check on the
+supply on VDD and 2.51% on VSS (runs 017 and 019, sign-off's ir check on the
 finished layout, with the register files' own grid), against a limit of
 3% per rail. The drops of the chip's grid and the macro's add, so the
 chip's own grid and bumps may take only the remaining 0.58% on VDD and

@@ -16,3 +16,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,draws,e828591,routed,,,,,,,"drc on four more draws of 185 windows (seeds 1 to 4) passes with only markers in rules that stock blocks break too; mutants draw 1 failed (24 of 30) and draw 2 passed; the testbench then catches six more survivors, so draws 1, 2 and the default pass (28, 27 and 26 of 30)"
 017,release-candidate,e828591,routed,18.4,0.0,10.0,0,0,56880,"make signoff RELEASE=1 from a clean checkout of fb0ed8e: layout rebuilt equal to run 014 (same DEF as a CI rebuild beside it); 26 sign-off checks passed and none failed, static drop 2.42% VDD and 2.51% VSS; the run did not end: drc had judged part of its 185 windows (median 7.5 min a window) when the run was stopped, so no verdict, project checks in part on the same layout, no record comparison and no release"
 018,release-3-threads,e828591,routed,18.4,0.0,10.0,0,0,56880,"make signoff RELEASE=1 SIGNOFF_THREADS=3 from a clean checkout of 1d6c580: layout rebuilt equal to run 014 (same DEF MD5); 25 sign-off checks passed and none failed by 13,200 s, drc at 112 of 185 windows; stopped when the machine restarted, so no verdict, no record comparison and no release; CI passed in 43.6 min on the same commit"
+019,release-1.0,e828591,routed,20.6,0.0,9.0,0,0,56880,"make signoff RELEASE=1 SIGNOFF_THREADS=3 from a clean checkout of 1d6c580, without --record: layout rebuilt equal to run 014 (same DEF MD5); SIGNOFF PASS under the release bars, 30 checks passed and frozen, antenna, levels and faults N/A; goals pass (25,190 cycles, 87,454 um2); record compared 14 figures with run 015 and passed; project checks of the routed stage passed (idle standard cells 7.5% of the workload); sign-off 2 h 34 min, whole make signoff 3 h 21 min; release 1.0"
