@@ -8,6 +8,7 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007,congestion,design.json of this commit,placement,3.1,0.0,,0,,55021,global route of the final placement: no edge over the adjusted capacity; tightest spot 121% at the west accumulators
 008,route,design.json of this commit,routed,-65.1,-65.1,-4.6,1,0,57259,tree with memories and clk_cfg balanced to clk; the u_cg_coef enable from coef_tvalid misses; SS clk insertion 401.6 ps and skew 66.0 ps miss; router clean after memory moves
 009,checks,as 008,placement and routed,,,,,,,own checks on the layouts of 008: SLVT 16.9% placed and 39.6% routed (miss); longest register file read net 59.6 um placed and 109.4 um routed (miss); 96.5% of flops gated; idle standard-cell power 5.0% and 7.2% of the workload; every scan chain shifts on both netlists
+010,routed-lvt-tree,8422301,placement and routed,-33.7,,,,,,"record written later from commit messages and run 014's rebuild: placed WNS -33.7 ps with ideal clocks (rebuilt equal in run 014); LVT clock tree 407 ps insertion at SS routed against 380 ps, so the tree moved to SLVT buffers; sign-off structure check failed only on constant OKAY responses and unread inputs, listed afterwards"
 011,eco,design.json of this commit,routed,14.9,0.0,10.2,0,0,,SLVT clock buffers; ECO on extracted wires at SS TT FF; router clean; SLVT 29.2%; whole sign-off not run
 012,signoff,e828591,routed,10.8,0.0,8.8,4,0,57034,"whole sign-off run on the layout of 011 rebuilt: setup +10.8 ps SS and hold +8.8 ps FF in both modes by sign-off (flow +14.9 and +10.2); clocks, routing and LVS pass; static drop 5.08% at the FFT delay register files misses 3%; overflow: 4 gcell edges one track over the adjusted capacity, with free tracks"
 013,signoff,e828591,routed,7.6,0.0,8.6,7,0,56736,"register files get their own M7, M6 and M5 straps (static drop 2.48% VDD, 2.21% VSS, from 5.08% and 4.83%); whole sign-off run SIGNOFF PASS in both modes at SS TT FF with nothing pending; flow +3.5 ps setup and +10.1 ps hold after the ECO; overflow: 7 gcell edges over the adjusted capacity, none short of tracks; router clean"
