@@ -114,9 +114,9 @@ check: $(BUILD)/8_place.odb
 
 # the bump array in the sign-off configuration, written from the power grid, and its check
 bumps: $(BUILD)/4_pdn.odb
-	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr.toml
+	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr_common.toml
 bumps-check: $(BUILD)/4_pdn.odb
-	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr.toml --check
+	python3 scripts/bumps.py $(BUILD)/reports/bumps.txt signoff/cfr_common.toml --check
 
 # router violations and slack after routing, where a miss fails unless the open items list it;
 # the check reads the reports as they stand and never starts a layout stage

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the bump array into the [power] sources of signoff/cfr.toml, from the M9 straps of a power grid report.
+"""Write the bump array into the [power] sources of a sign-off configuration (signoff/cfr_common.toml), from the M9 straps of a power grid report.
 
 Bumps sit on a square grid, VDD and VSS alternating like a checkerboard. Each bump feeds the M9 straps of its
 own net that run under its pad, at three points along each strap. With --check the file is only compared.

@@ -354,7 +354,7 @@ hold_free = set()
 for names in re.findall(r"^set_false_path -hold -from \[get_ports \{([^}]*)\}\]", read("constraints/cfr_func.sdc"), re.M):
     hold_free |= set(names.split())
 allowed = {}
-for entry in tomllib.loads(read("signoff/cfr.toml")).get("allow", []):
+for entry in tomllib.loads(read("signoff/cfr_common.toml")).get("allow", []):
     for name in entry.get("names", []):
         allowed[name] = entry["what"]
 
