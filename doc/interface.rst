@@ -324,18 +324,40 @@ OKAY.
      - 0
      - 10:0 word, 12:11 macro (0 to 2), 14:13 lane mask, 20:15 first bit,
        26:21 second bit, 27 ``double``
+   * - 0x05C
+     - ``LIMITED_TONES``
+     - RO
+     - 0
+     - 8:0 ``first``, 24:16 ``second``: tones of the last completed symbol
+       whose tone scale was below 8 in the first (``s1``) and the second
+       iteration (``s2``), each 0 to 288; from release 1.1
 
 ``STATUS`` bits 0 and 5 to 8 are sticky in the ``clk`` domain.
 ``core_reset`` is set by a reset of ``clk`` and cleared only by
 ``clear_core_reset``. Bits 5 to 8 are cleared by ``clear_status``, which
 also clears the four event counters (``SEC_COUNT`` to ``COEF_DISCARD``) but
-not ``SYMBOL_CYCLES`` or ``SYMBOL_COUNT``. ``symbol_done`` is set when a symbol's last
+not ``SYMBOL_CYCLES``, ``SYMBOL_COUNT`` or ``LIMITED_TONES``. ``symbol_done`` is set when a symbol's last
 output beat moves. ``busy`` is high from a symbol's first grid beat to its
 last output beat, or to its discard after a framing error.
 ``slot_valid[i]`` is high while slot ``i`` holds a complete set, and
 ``active_slot`` names the slot in use. The swap at a symbol start clears
 ``slot_valid`` of the slot that it frees. ``cfg_irq`` is the
 OR of ``STATUS`` bits 5 to 8 each ANDed with its enable.
+
+``LIMITED_TONES`` counts, for each iteration of a symbol, the tones at
+which the budget check chose a tone scale below 8 (Llanquihue-CFR plan,
+Budget check and tone scale), so that software can see how often the EVM
+budget limits the clipping that ``CLIP_LEVEL`` and ``RESIDUAL_GAIN`` ask
+for. Both fields are loaded in the same ``clk`` cycle as ``SYMBOL_COUNT``
+is incremented, one cycle after ``SYMBOL_CYCLES`` takes the new length,
+when the symbol's last output beat has moved. A symbol that is discarded
+after a framing error or aborted by a reset of ``clk`` leaves the register
+unchanged. A read during a symbol returns the counts of the symbol before
+it, and both fields of one read always belong to the same symbol. To pair
+the counts with a symbol, software reads ``SYMBOL_COUNT`` before and after
+``LIMITED_TONES`` and repeats the read if the two differ. The register
+reads 0 after power-on and after a reset of ``clk``, and a reset of
+``clk_cfg`` or ``clear_status`` leaves it unchanged.
 
 ``inject`` arms a one-shot error injection in each lane of the lane mask:
 the next write to that word of that grid macro of the lane has the first
@@ -391,8 +413,8 @@ bit is set discards beats up to and including its next ``tlast``, and a
 stream whose bit is clear takes its next beat as the first of a packet. An
 output packet in progress ends without ``out_tlast``, and ``out_tvalid``
 stays low from the reset on. The register bank is not affected and keeps
-its settings. The counters and sticky bits in the ``clk`` domain return to
-0, so that ``STATUS`` reads 0x1 (``core_reset`` alone) after the reset, as
+its settings. The counters, sticky bits and ``LIMITED_TONES`` in the ``clk`` domain
+return to 0, so that ``STATUS`` reads 0x1 (``core_reset`` alone) after the reset, as
 it does after power-on.
 
 A reset of ``clk_cfg`` alone returns every register to its reset value,
