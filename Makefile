@@ -2,11 +2,12 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion congestion-routed clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad worst-paths bumps bumps-check early early-routed signoff-ci signoff ci ci-placed FORCE
+.PHONY: all model-test reset-check synth floorplan macros pins pdn scan place cts route_global route eco finish gds congestion congestion-routed clock-check clock-check-routed picture picture-route equivalence equivalence-routed check route-check route-check-bad worst-paths bumps bumps-check early early-routed signoff-ci signoff signoff-1.0 ci ci-placed FORCE
 
 RTL := $(shell python3 scripts/design_files.py --deps)
 
@@ -197,31 +198,44 @@ ci-placed:
 	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/8_place.def
 	$(MAKE) equivalence check
 
-# the whole sign-off of the finished layout with the project's own checks of the routed stage, from
-# one command; the whole run of run 013 took 3 h 21 min on two threads, with at most 30 GB in use on the machine beside other runs.
-# A plain run compares its figures with runs/signoff.csv. RECORD=1 writes them there instead, to be committed
-# after a change that moves them.
-SIGNOFF_THREADS = 2
+# one whole sign-off run of a configuration, then the project's own checks of its routed layout. A plain
+# run compares its figures with runs/signoff.csv; RECORD=1 writes them there instead, to be committed after
+# a change that moves them (sign-off takes no record in a release run); RELEASE=1 adds the release bars,
+# under which nothing may be open. Three threads suit the machine: a whole run holds about 14 GB, and two
+# threads took over 5 h in run 017.
+SIGNOFF_THREADS = 3
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)), --record)
-# RELEASE=1 adds sign-off's release bars, under which nothing may be open
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)), --release)
+define signoff_run
+	@passed=""; failed=""; \
+	mkdir -p build/signoff; \
+	echo "== signoff run $(1) -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)$(SIGNOFF_RELEASE)"; \
+	if signoff run $(1) -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)$(SIGNOFF_RELEASE) 2>&1 | tee build/signoff/$(2).log && tail -1 build/signoff/$(2).log | grep -Eq "^SIGNOFF (PASS|OPEN)"; \
+	then passed="$$passed signoff"; else failed="$$failed signoff"; fi; \
+	for name in $(3); do \
+	  echo "== make $$name"; if $(MAKE) --no-print-directory $$name; then passed="$$passed $${name%% *}"; else failed="$$failed $${name%% *}"; fi; \
+	done; \
+	echo "passed:$${passed:- none}"; \
+	echo "failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+endef
+
+# release 1.1: release 1.0's layout, the functional ECO on it to GDS with its views, the ECO
+# configuration's whole sign-off, then the project's checks of the ECO layout
 signoff:
+	@echo "commit $$(git describe --always --dirty)"
+	$(MAKE) gds
+	$(MAKE) eco-gds eco-views eco-frozen-check
+	$(call signoff_run,signoff/cfr_eco1.toml,cfr_eco1,eco-checks eco-clock-check eco-views-check)
+
+# release 1.0 alone, as it was signed off, with its own checks
+signoff-1.0:
 	@python3 -c 'import sys, tomllib; files = tomllib.load(open("signoff/cfr.toml", "rb")).get("files", {}); \
 	  sys.exit(None if (files.get("def"), files.get("gds")) == ("$(BUILD)/13_finish.def", "$(BUILD)/cfr.gds") else \
 	  "signoff/cfr.toml must name def = \"$(BUILD)/13_finish.def\" and gds = \"$(BUILD)/cfr.gds\" under [files]")'
 	@echo "commit $$(git describe --always --dirty)"
 	$(MAKE) gds
 	$(MAKE) views
-	@passed=""; failed=""; \
-	mkdir -p build/signoff; \
-	echo "== signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)$(SIGNOFF_RELEASE)"; \
-	if signoff run signoff/cfr.toml -j $(SIGNOFF_THREADS)$(SIGNOFF_RECORD)$(SIGNOFF_RELEASE) 2>&1 | tee build/signoff/cfr.log && tail -1 build/signoff/cfr.log | grep -Eq "^SIGNOFF (PASS|OPEN)"; \
-	then passed="$$passed signoff"; else failed="$$failed signoff"; fi; \
-	for name in "checks STAGE=13_finish" clock-check-routed views-check; do \
-	  echo "== make $$name"; if $(MAKE) --no-print-directory $$name; then passed="$$passed $${name%% *}"; else failed="$$failed $${name%% *}"; fi; \
-	done; \
-	echo "passed:$${passed:- none}"; \
-	echo "failed:$${failed:- none}"; \
-	[ -z "$$failed" ]
+	$(call signoff_run,signoff/cfr.toml,cfr,"checks STAGE=13_finish" clock-check-routed views-check)
 
 FORCE:

@@ -6,6 +6,8 @@ STAGE ?= 8_place
 CHECKS = build/checks/$(STAGE)
 .PRECIOUS: $(CHECKS)/power/%_pins.saif $(CHECKS)/power/%_power.txt
 CELL_MODELS = build/checks/cells/asap7.v
+# the design description whose RTL and bench give the power runs their windows
+DESIGN_JSON = design.json
 
 # the checks read a copy of the stage, taken when the stage changes, so that a flow run in the
 # meantime cannot mix two layouts into one set of figures; the flow's own targets are left out of the
@@ -81,7 +83,7 @@ clock-gating: $(SNAPSHOT)/copied
 
 # activity of the idle stretch and of the first workload symbol on the netlist, and their power
 $(CHECKS)/power/%_pins.saif: $(SNAPSHOT)/copied $(CELL_MODELS) scripts/power_run.py scripts/power_window.sv scripts/saif_window.py
-	python3 scripts/power_run.py --test $* --netlist $(NETLIST) --cells $(CELL_MODELS) --simulate "$(SIMULATE) $(SIMULATE_THREADS)" --window "$(SIMULATE_WINDOW)" --out $(CHECKS)/power
+	python3 scripts/power_run.py --design $(DESIGN_JSON) --test $* --netlist $(NETLIST) --cells $(CELL_MODELS) --simulate "$(SIMULATE) $(SIMULATE_THREADS)" --window "$(SIMULATE_WINDOW)" --out $(CHECKS)/power
 $(CHECKS)/power/%_power.txt: $(CHECKS)/power/%_pins.saif scripts/power.tcl
 	CFR_BUILD=$(SNAPSHOT) CFR_STAGE=$(STAGE) CFR_SAIF=$(CHECKS)/power/$*_pins.saif CFR_POWER_OUT=$@ $(LAYOUT) scripts/power.tcl > $(CHECKS)/power/$*_power.log 2>&1 || { tail -20 $(CHECKS)/power/$*_power.log; exit 1; }
 

@@ -33,6 +33,7 @@ parser.add_argument("--cells", required=True)
 parser.add_argument("--simulate", required=True)
 parser.add_argument("--window", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--design", default="design.json")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -42,7 +43,7 @@ def fail(message):
 
 
 # file lists
-design = json.load(open("design.json"))
+design = json.load(open(args.design))
 bench = design["bench"]["files"] + ["scripts/power_window.sv"]
 macros = sorted(glob.glob("models/*.v"))
 rtl = [f"+incdir+{folder}" for folder in design.get("inc") or []]

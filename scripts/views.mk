@@ -2,6 +2,7 @@
 .PHONY: views views-update views-check views-check-bad
 
 VIEWS = $(BUILD)/views
+VIEWS_DIR = views
 VIEWS_WORK = $(VIEWS)/work
 VIEWS_STAGE = $(VIEWS)/stage
 VIEW_CORNERS = SS FF
@@ -57,8 +58,8 @@ $(VIEWS)/cfr_%.sdc: $(VIEWS_STAGE)/copied constraints/cfr_%.sdc scripts/views_sd
 
 # copies for the repository, taken only when asked, after a layout change, and committed with it
 views-update: $(BUILT_VIEWS)
-	@mkdir -p views
-	cp $(VIEWS)/cfr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cfr_$(corner)_nldm.lib) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS)/cfr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cfr_$(corner)_nldm.lib) $(VIEWS_DIR)/
 
 # the views against the database, the RTL and the block's own timing at each corner
 VIEWS_CHECK = $(VIEWS)/check

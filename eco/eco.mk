@@ -1,0 +1,105 @@
+# functional ECO 1: the patched copy of the frozen sources, its synthesis, and the ECO on
+# release 1.0's finished layout
+ECO = build/eco
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_SOURCES = $(wildcard rtl/*.v rtl/*.vh tb/*.sv models/*.v)
+ECO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# the checks and views of the ECO layout run the release 1.0 rules in a make whose BUILD is the ECO's
+# folder, where the rules below would name the same files as those of the flow
+ifneq ($(BUILD),$(ECO))
+
+.PHONY: eco-src eco-synth
+
+# the frozen RTL, bench and models, copied and patched
+$(ECO)/src.sha: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	$(hash)
+$(ECO)/src/ok: $(ECO)/src.sha
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r rtl tb models $(ECO)/src/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	touch $@
+eco-src: $(ECO)/src/ok
+
+# synthesis of the patched RTL with the frozen synthesis script
+$(ECO)/synth.sha: $(ECO)/src/ok tools/synth.tcl $(FLOW_SDC) eco/design.json FORCE
+	$(hash)
+$(ECO)/synth/cfr.v: $(ECO)/synth.sha
+	@mkdir -p $(ECO)/synth
+	python3 scripts/design_files.py eco/design.json > $(ECO)/synth/files.f
+	$(SYNTHESIZE) $(ECO)/synth $(ECO)/synth/files.f $(FLOW_SDC) > $(ECO)/synth/synth.log 2>&1 || { tail -20 $(ECO)/synth/synth.log; exit 1; }
+	python3 scripts/units.py $(ECO)/synth/cfr.v > $(ECO)/synth/units.txt
+	@grep -h "FLOW-040" $(ECO)/synth/synth.log
+eco-synth: $(ECO)/synth/cfr.v
+
+# the patch: cones of new and changed registers, from the patched netlist against release 1.0's
+$(ECO)/patch.sha: $(BUILD)/synth/cfr.v $(ECO)/synth/cfr.v eco/cones.py FORCE
+	$(hash)
+$(ECO)/patch.txt: $(ECO)/patch.sha
+	python3 eco/cones.py $(BUILD)/synth/cfr.v $(ECO)/synth/cfr.v $(ECO_LIB) $@ > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; exit 1; }
+	@head -1 $(ECO)/cones.log
+
+# ECO stages on release 1.0's finished layout, each from the one before
+define eco_stage
+$(ECO)/$(1).sha: $(2) flow/settings.tcl eco/$(3).tcl $(FLOW_SDC) $(wildcard tools/eco/*.tcl) FORCE
+	$$(hash)
+$(ECO)/$(1).odb: $(ECO)/$(1).sha
+	@mkdir -p $(ECO)/reports
+	CFR_BUILD=$(ECO) CFR_HOOKS=tools/eco CFR_ECO_START=$(BUILD)/13_finish.odb CFR_ECO_CHAINS=$(BUILD)/reports/scan_chains.txt \
+	  $(LAYOUT) eco/$(3).tcl > $(ECO)/$(1).log 2>&1 || { tail -20 $(ECO)/$(1).log; exit 1; }
+endef
+$(eval $(call eco_stage,1_patch,$(BUILD)/13_finish.odb $(ECO)/patch.txt,patch))
+$(eval $(call eco_stage,2_route,$(ECO)/1_patch.odb,route))
+$(eval $(call eco_stage,3_repair,$(ECO)/2_route.odb,repair))
+$(eval $(call eco_stage,13_finish,$(ECO)/3_repair.odb,finish))
+
+.PHONY: eco-patch eco-route eco-repair eco-finish
+eco-patch: $(ECO)/1_patch.odb
+eco-route: $(ECO)/2_route.odb
+eco-repair: $(ECO)/3_repair.odb
+eco-finish: $(ECO)/13_finish.odb
+
+# the ECO layout merged with the cells' own layouts
+$(ECO)/cfr.gds: $(ECO)/13_finish.odb flow/gds.py
+	$(MERGE) flow/gds.py $(ECO)/13_finish.def $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+.PHONY: eco-gds eco-views eco-views-update eco-views-check eco-checks eco-clock-check
+eco-gds: $(ECO)/cfr.gds
+
+# hand-off views and the project's checks of the ECO layout: the release 1.0 rules, pointed at the ECO's
+# build folder, in a make of their own, with their own snapshot folder
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) CHECKS=build/checks/eco1 DESIGN_JSON=eco/design.json
+eco-views: $(ECO)/13_finish.odb
+	$(ECO_MAKE) views
+eco-views-update: $(ECO)/13_finish.odb
+	$(ECO_MAKE) views-update VIEWS_DIR=views/eco1
+eco-views-check: $(ECO)/13_finish.odb
+	$(ECO_MAKE) views-check
+eco-checks: $(ECO)/13_finish.odb
+	$(ECO_MAKE) checks STAGE=13_finish
+eco-clock-check: $(ECO)/13_finish.odb
+	$(ECO_MAKE) clock-check-routed CLOCK_BAD=build/checks/eco1_clock_bad
+
+# picture of the ECO layout, the patch's cells marked
+$(ECO)/reports/eco.png: $(ECO)/13_finish.odb eco/picture.tcl eco/overlay.py
+	CFR_BUILD=$(ECO) $(PICTURE) eco/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; exit 1; }
+	python3 eco/overlay.py $(ECO)/13_finish.def $(ECO)/reports/eco_patch.txt $(ECO)/reports/eco_full.png $@
+.PHONY: eco-picture
+eco-picture: $(ECO)/reports/eco.png
+
+# the repaired ECO netlist, before fill, against the patched RTL
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/3_repair.odb
+	$(PROVE) $(ECO) $(ECO)/3_repair.v
+
+# the frozen check's except list against the cells that the ECO swept, then a copy of the list with its
+# first name dropped, which must fail
+.PHONY: eco-frozen-check
+eco-frozen-check: $(ECO)/1_patch.odb
+	python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt signoff/cfr_eco1.toml --check
+	@mkdir -p build/checks/eco1
+	sed '0,/^  "/{/^  "/d}' signoff/cfr_eco1.toml > build/checks/eco1/bad_except.toml
+	! python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt build/checks/eco1/bad_except.toml --check > build/checks/eco1/bad_except.txt 2>&1
+	grep "does not match" build/checks/eco1/bad_except.txt
+
+endif
