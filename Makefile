@@ -3,6 +3,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
+include scripts/budget_edge.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
