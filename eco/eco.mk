@@ -11,15 +11,20 @@ ifneq ($(BUILD),$(ECO))
 
 .PHONY: eco-src eco-synth
 
-# the frozen RTL, bench and models, copied and patched
+# the frozen RTL, bench and models, copied and patched beside the last copy and then put in its place,
+# since a sign-off run may be reading it; ok holds the sums of the patched RTL, so that synthesis follows
+# a change of the RTL and not one of the bench
 $(ECO)/src.sha: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
 	$(hash)
 $(ECO)/src/ok: $(ECO)/src.sha
-	rm -rf $(ECO)/src
-	mkdir -p $(ECO)/src
-	cp -r rtl tb models $(ECO)/src/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
-	touch $@
+	rm -rf $(ECO)/src.new $(ECO)/src.old
+	mkdir -p $(ECO)/src.new
+	cp -r rtl tb models $(ECO)/src.new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src.new < $$patch || exit 1; done
+	cd $(ECO)/src.new && sha256sum rtl/* > ok
+	if [ -d $(ECO)/src ]; then mv $(ECO)/src $(ECO)/src.old; fi
+	mv $(ECO)/src.new $(ECO)/src
+	rm -rf $(ECO)/src.old
 eco-src: $(ECO)/src/ok
 
 # synthesis of the patched RTL with the frozen synthesis script
@@ -101,5 +106,14 @@ eco-frozen-check: $(ECO)/1_patch.odb
 	sed '0,/^  "/{/^  "/d}' signoff/cfr_eco1.toml > build/checks/eco1/bad_except.toml
 	! python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt build/checks/eco1/bad_except.toml --check > build/checks/eco1/bad_except.txt 2>&1
 	grep "does not match" build/checks/eco1/bad_except.txt
+
+# router violations and slack of the ECO's repair stage, against the open items
+.PHONY: eco-route-check eco-early
+eco-route-check:
+	python3 scripts/route_check.py $(ECO)/reports
+
+# sign-off's constraint and tap checks on the repaired ECO layout
+eco-early: $(ECO)/3_repair.odb
+	signoff run signoff/cfr_eco1.toml -j $(THREADS) --early $(ECO)/3_repair.def
 
 endif

@@ -177,7 +177,7 @@ proc copies {net parity} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x} $master kind] || [dict exists $::created [plain [$inst getName]]]} continue
+    if {![regexp {^(BUF|INV)x} $master -> kind] || [dict exists $::created [plain [$inst getName]]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set found [concat $found [copies $output [expr {$kind eq "INV" ? 1 - $parity : $parity}]]]
