@@ -219,6 +219,11 @@ def budget(current, cumulative, budgets, stats=None):
     return scale, new
 
 
+def limited_tones(scale):
+    """Tones whose scale is below 8, that is, where the budget cut the step."""
+    return int(np.count_nonzero(np.asarray(scale) < 8))
+
+
 def update(grid, dist, scale, stats=None):
     """Working grid after X' = sat16(X + round3(s * D)), all (16, 288, 2)."""
     grid = np.asarray(grid, dtype=np.int64)
@@ -268,6 +273,10 @@ class SymbolResult:
     @property
     def s2(self):
         return self.iterations[1].scale
+
+    @property
+    def limited(self):
+        return tuple(limited_tones(it.scale) for it in self.iterations)
 
     @property
     def distortions(self):

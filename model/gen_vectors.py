@@ -6,13 +6,13 @@ from dataclasses import dataclass
 import numpy as np
 
 from model import hexio
-from model.cfr_model import (ANTENNAS, GROUPS, TONES, TONES_PER_GROUP, USERS, Config,
+from model.cfr_model import (ANTENNAS, BUDGET_K, GROUPS, TONES, TONES_PER_GROUP, USERS, Config,
                              SaturationCount, budget, fft512, process_symbol, tones_to_bins)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 GRID_RMS = 8192                 # per part, a quarter of full scale
 TIME_RMS = GRID_RMS * np.sqrt(TONES) / 512
-CASES = ("workload", "budget", "saturation", "residual", "swap")
+CASES = ("workload", "budget", "saturation", "residual", "swap", "limited")
 
 
 @dataclass
@@ -184,12 +184,47 @@ def swap_case(rng):
     return symbols
 
 
+def limited_case(rng):
+    mods = (0, 1, 2, 3)
+    coefs = random_channel(rng)
+    symbols = []
+
+    # some tones limited, twice the received power as reference
+    grid = zero_forcing_grid(rng, coefs, mods)
+    prefs = tuple(int(round(2 * p)) for p in received_power(grid, coefs))
+    symbols.append(Symbol(grid, coefs, Config(int(round(2.5 * TIME_RMS)), 5, mods, prefs)))
+
+    # none, with every budget at its largest
+    grid = zero_forcing_grid(rng, coefs, mods)
+    symbols.append(Symbol(grid, coefs, Config(int(round(3 * TIME_RMS)), 5, mods, (0xFFFFFFFF,) * 4)))
+
+    # all, with budgets scaled until the least limited tone fails scale 8
+    grid = zero_forcing_grid(rng, coefs, mods)
+    clip_level = int(round(2.5 * TIME_RMS))
+    current = process_symbol(grid, coefs, Config(clip_level, 5, mods, (0,) * 4)).iterations[0].current
+    energy = current[..., 0] ** 2 + current[..., 1] ** 2
+    median = np.median(energy, axis=1)
+    ratio = np.min(np.max(energy / median[:, None], axis=0))
+    budgets = [int(m * ratio * 0.98) for m in median]
+    prefs = tuple(-(-b * 65536 // BUDGET_K[mod]) for b, mod in zip(budgets, mods))
+    symbols.append(Symbol(grid, coefs, Config(clip_level, 5, mods, prefs)))
+
+    limited = [process_symbol(s.grid, s.coefs, s.cfg).limited for s in symbols]
+    some, none, every = limited
+    if not (0 < some[0] < TONES and 0 < some[1] < TONES and some[0] != some[1]
+            and none == (0, 0) and every == (TONES, TONES)
+            and all(p < 1 << 32 for s in symbols for p in s.cfg.prefs)):
+        raise RuntimeError(f"limited tones {limited} miss the intended counts")
+    return symbols
+
+
 BUILDERS = {
     "workload": (workload, 1001),
     "budget": (budget_case, 1002),
     "saturation": (saturation_case, 1003),
     "residual": (residual_case, 1004),
     "swap": (swap_case, 1005),
+    "limited": (limited_case, 1006),
 }
 
 
@@ -210,6 +245,7 @@ def case_files(symbols, results):
         cfg += [s.cfg.clip_level, s.cfg.gain, *s.cfg.mods, *s.cfg.prefs]
     out = np.concatenate([hexio.pair_beats(r.output).ravel() for r in results])
     scale = np.concatenate([np.concatenate([r.s1, r.s2]) for r in results])
+    limited = [r.limited[0] | r.limited[1] << 16 for r in results]
     return {
         "grid.hex": hexio.hex_text(grid, 16),
         "coef.hex": hexio.hex_text(coef, 8),
@@ -217,6 +253,7 @@ def case_files(symbols, results):
         "out.hex": hexio.hex_text(out, 16),
         "scale.hex": hexio.hex_text(scale, 1),
         "meta.hex": hexio.hex_text([len(symbols)], 8),
+        "limited.hex": hexio.hex_text(limited, 8),
     }
 
 
@@ -235,6 +272,7 @@ def summary(name, symbols, results):
                      f"largest part {np.abs(residual).max()} LSB")
         lines.append(f"    s1 histogram 0..8 {np.bincount(r.s1, minlength=9).tolist()}")
         lines.append(f"    s2 histogram 0..8 {np.bincount(r.s2, minlength=9).tolist()}")
+        lines.append(f"    limited tones: iteration 1 {r.limited[0]}, iteration 2 {r.limited[1]}")
         boundary = exact_boundary(s, r)
         lines.append(f"    tones exactly on the pass boundary: iteration 1 {boundary[0]}, "
                      f"iteration 2 {boundary[1]}")
