@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 9,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=backtoback",
@@ -70,10 +70,10 @@
       "+test=stalls +seed=1",
       "+test=swap",
       "+test=budget",
-      "+test=saturation",
-      "+test=residual",
+      "+test=saturation,residual",
       "+test=secded",
-      "+test=regs"
+      "+test=regs",
+      "+test=limited"
     ],
     "timescale": "1ns/1ps"
   },
