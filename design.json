@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 9,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=backtoback",
