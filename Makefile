@@ -159,9 +159,11 @@ early: $(BUILD)/8_place.odb
 early-routed: $(BUILD)/12_eco.odb
 	signoff run signoff/cfr.toml -j $(THREADS) --early $(BUILD)/12_eco.def
 
-# sign-off's checks of the RTL and the testbench, which need no layout
-signoff-ci:
-	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+# sign-off's checks of the RTL and the testbench, which need no layout: the ECO's patched RTL and bench
+# with coverage and mutants, and release 1.0's frozen RTL and bench
+signoff-ci: eco-src
+	signoff run signoff/cfr_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
+	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
 
 # reference model tests
 model-test:
@@ -174,18 +176,29 @@ reset-check:
 	$(SIMULATE) -f build/checks/reset.f --top cfr_reset_tb --seed 1 > build/checks/reset.log 2>&1 || { tail -20 build/checks/reset.log; exit 1; }
 	grep "PASS cfr_reset_tb" build/checks/reset.log
 
-# CI: the model, the reset check, sign-off's checks of the RTL and the bench (with coverage and mutants),
-# the flow at full size through detailed routing and the ECO stage, the router and slack check against
-# the open items, the early sign-off and the equivalence proof of the routed netlist, the floorplan
-# check, and the finished layout's views with their check; every step runs after a failure too, but
-# those that read the layout only after a flow that finished
+# CI: the model and the budget edge search, the reset check, the flow at full size through detailed routing
+# and the ECO stage, the router and slack check against the open items, the early sign-off and the equivalence
+# proof of the routed netlist, the floorplan check, and the finished layout's views with their check; then
+# the functional ECO on that layout with its router and slack check, early sign-off, equivalence proof against
+# the patched RTL and frozen except list. Sign-off's checks of the RTL and the benches run beside the flow,
+# into build/signoff-ci.log. Every step runs after a failure too, but those that read a layout only after the
+# flow that builds it finished.
 CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check finish views-check
+CI_ECO = eco-route-check eco-early eco-equivalence eco-frozen-check
 ci:
 	@passed=""; failed=""; \
 	step() { echo "== make $$*"; if $(MAKE) --no-print-directory "$$@"; then passed="$$passed $$1"; else failed="$$failed $$1"; return 1; fi; }; \
-	step model-test; step reset-check; step signoff-ci; \
-	if step eco picture-route; then for name in $(CI_ROUTED); do step $$name; done; \
-	else failed="$$failed $(CI_ROUTED)"; echo "not run after the flow stopped: $(CI_ROUTED)"; fi; \
+	mkdir -p build; rm -f build/signoff-ci.status; \
+	{ $(MAKE) --no-print-directory signoff-ci > build/signoff-ci.log 2>&1; echo $$? > build/signoff-ci.status; } & \
+	step model-test; step budget-edge-check; step budget-edge-check-bad; step reset-check; \
+	if step eco picture-route; then \
+	  for name in $(CI_ROUTED); do step $$name; done; \
+	  if step eco-repair; then for name in $(CI_ECO); do step $$name; done; \
+	  else failed="$$failed $(CI_ECO)"; echo "not run after the ECO stopped: $(CI_ECO)"; fi; \
+	else failed="$$failed $(CI_ROUTED) eco-repair $(CI_ECO)"; echo "not run after the flow stopped: $(CI_ROUTED) eco-repair $(CI_ECO)"; fi; \
+	wait; \
+	echo "== make signoff-ci (beside the flow)"; cat build/signoff-ci.log; \
+	if [ "$$(cat build/signoff-ci.status 2>/dev/null)" = 0 ]; then passed="$$passed signoff-ci"; else failed="$$failed signoff-ci"; fi; \
 	echo "passed:$${passed:- none}"; \
 	echo "failed:$${failed:- none}"; \
 	echo "ci: $$(wc -w <<< "$$passed") passed, $$(wc -w <<< "$$failed") failed"; \
