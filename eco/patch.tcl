@@ -31,12 +31,16 @@ set fd [open $patch_file]
 set lines [lrange [split [string trim [read $fd]] \n] 1 end]
 close $fd
 
-# new cells; plain flops become their scan twins, as at scan insertion
+# new cells; plain flops become their scan twins, as at scan insertion, and clock gates take the size
+# that most gates of the start have after the tree, since synthesis's smallest gate cannot drive its
+# flops across a few rows within the clock slew limit (118 ps at TT on a first try, against 60)
+set gate_master ICGx3_ASAP7_75t_SL
 set created {}
 foreach line $lines {
   lassign $line kind name master
   if {$kind ne "cell"} continue
   if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} $master -> edge size vt]} { set master SDF${edge}x${size}_ASAP7_75t_$vt }
+  if {[string match ICG* $master]} { set master $gate_master }
   set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
   if {$inst eq "NULL"} { error "cannot create $name of $master" }
   dict set created $name $inst
@@ -323,7 +327,7 @@ set report [open $build/reports/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain head body
   set flops [llength [lsearch -all $body "  flop *"]]
-  puts $report [lreplace $head end end $flops]
+  puts $report [regsub {\S+$} $head $flops]
   puts $report [join $body \n]
 }
 close $report

@@ -40,6 +40,20 @@ set fd [open $build/reports/eco_nets.txt]
 set patch_nets [dict create]
 foreach name [split [string trim [read $fd]] \n] { dict set patch_nets $name 1 }
 close $fd
+# a flop of the start whose clock net took new sinks arrives a little later, so its own data and scan
+# inputs are repaired too
+foreach name [dict keys $patch_nets] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[dict exists $new_cells [plain [$inst getName]]]} continue
+    foreach pin {D SI} {
+      set input [[$inst findITerm $pin] getNet]
+      if {$input ne "NULL"} { dict set patch_nets [$input getName] 1 }
+    }
+  }
+}
 set held_nets {}
 foreach net [$block getNets] {
   if {[dict exists $patch_nets [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
@@ -52,9 +66,10 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_slack $summary extracted
 report_checks -path_delay min_max -group_path_count 5 -format end -digits 1 > $build/reports/eco_before.txt
 
-# the margins of release 1.0's ECO stage
+# release 1.0's setup margin; hold 1 ps over release 1.0's 10 ps, since sign-off read hold about 1 ps
+# under the flow there, and only the patch's paths take it
 set eco_setup_margin 3
-set eco_hold_margin 10
+set eco_hold_margin 11
 set eco_route_args [list -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
 set eco_extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 hook repair
