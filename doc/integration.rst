@@ -7,6 +7,38 @@ chip around it needs to place, power and time it. Figures come from the
 layout of run 014 (runs table), released as 1.0 and signed off whole by
 run 019 (release notes); its outline is frozen with the RTL.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with a functional ECO (run 021). It
+adds the read-only register ``LIMITED_TONES`` at 0x05C (Llanquihue-CFR
+interface, Registers), which software reads over the register port. Nothing
+else changes at the ports: the outline, the pins, the supply straps, the
+bump array and the port budgets are those of release 1.0, which sign-off's
+frozen check holds against release 1.0's finished database (ports, pins,
+pin order, outline and placement). Every figure of this document is release
+1.0's unless this section gives another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+   * - LEF abstract
+     - ``views/eco1/cfr.lef``, the same file as release 1.0's
+   * - Liberty, SS and FF
+     - ``views/eco1/cfr_SS_nldm.lib``, ``views/eco1/cfr_FF_nldm.lib``,
+       written from the ECO layout as for release 1.0; the ports and their
+       arcs are the same, with figures from the ECO's extraction
+   * - GDS, netlist, SPEF and SDC
+     - ``build/eco/cfr.gds`` and ``build/eco/views/`` (``make eco-gds
+       eco-views``)
+   * - scan chains
+     - chain 10 holds 1,243 flops (37 of the budget unit's new flops,
+       then an inverter that keeps the chain's polarity) and chain 23
+       holds 1,225 (18 of the status unit's), 29,007 flops in all; the
+       listing is ``build/eco/reports/scan_chains.txt``
+
 Outline and orientation
 -----------------------
 
@@ -89,7 +121,7 @@ macro, and the chip's bumps must stand where it assumed: a square array of
 x 20.549, y 21.095 um), VDD and VSS alternating as a checkerboard with VDD
 at the lower left, each 16 um pad feeding the M9 straps of its own net
 that run under it. The 117 feed points of each net are listed under
-``[power] sources`` in ``signoff/cfr.toml`` (written by
+``[power] sources`` in ``signoff/cfr_common.toml`` (written by
 ``scripts/bumps.py`` from the grid).
 
 Fed so, the macro's own static drop at the workload is 2.42% of the

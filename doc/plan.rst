@@ -917,3 +917,81 @@ registers only, twiddle table cut to its first octant). A later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a
 failing test, written in its commit message and in the record of the run
 that shows it.
+
+Functional ECO 1 (release 1.1)
+------------------------------
+
+Release 1.1 adds ``LIMITED_TONES`` (Llanquihue-CFR interface, Registers)
+to the released layout as a functional ECO. The RTL of release 1.0 stays
+frozen, and ``eco/rtl.patch`` changes a copy of it that make builds under
+``build/eco/src``:
+
+- The budget unit counts the tones whose tone scale is below 8 (no user
+  passes scale 8) as each scale is written to the tone-scale table. The end
+  of an iteration (``budget_done``) moves the first iteration's count to a
+  holding register, and the end of the second moves both counts to an
+  18-bit output. A symbol start clears the count, so a symbol that is
+  aborted between its iterations leaves nothing behind.
+- The status unit loads that output into ``LIMITED_TONES`` on
+  ``symbol_done``, in the same cycle as ``SYMBOL_COUNT``, and only a reset
+  of ``clk`` clears it. The budget unit's output holds until the next
+  symbol's second iteration ends, which is long after the previous symbol's
+  last output beat, because the next symbol cannot start its first
+  iteration before the final pass has read the grid.
+- The register bank reads it at word address 0x017 like the other
+  ``clk`` counters, as a stable value.
+
+The change adds 55 registers and moves no existing one. The budget unit's
+new registers are on its unit clock gate, so the idle gating is unchanged.
+
+The ECO takes release 1.0's finished database (``build/flow/13_finish``)
+through five stages of its own in ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - cones
+     - ``eco/cones.py``
+     - both synthesized netlists simulated on the same 8,192 random words
+       per net, with every register, macro and input port given a word of
+       its name; a register whose data or clock-gate enable differs, or
+       whose new data cone reads a new register, is changed; the fan-in
+       cones of the changed and new registers are written from the patched
+       netlist, up to registers, macros and ports
+   * - patch
+     - ``eco/patch.tcl``
+     - fillers out and every other cell held, the cones built with new flops
+       as scan flops, changed registers moved to their new data, the old
+       cones swept once nothing reads them, every new load on a signal of
+       the start taken from the nearest copy of it behind buffers and
+       inverter pairs, scan enables from the nearest branch, the new flops
+       of each unit joined to the chain after the nearest ``clk`` flop, and
+       only new cells legalized
+   * - route
+     - ``eco/route.tcl``
+     - wires cleared on the nets whose pins changed, incremental global
+       route, detailed route
+   * - repair
+     - ``eco/repair.tcl``
+     - extraction at SS, TT and FF and the router's repair loop with the
+       margins of release 1.0 (3 ps setup, 10 ps hold), every start cell
+       and every start net but those the patch changed held
+       (``dont_touch``)
+   * - finish
+     - ``eco/finish.tcl``
+     - fill, final netlist and database
+
+The GDS, the views and the project's checks are then built from
+``build/eco/13_finish`` as for release 1.0.
+
+The ECO's own targets are goals of its sign-off configuration on the
+frozen check's figures. No start cell may move (``cells_moved`` at most 0).
+The patch of run 020 brings in 464 cells (463 from the cones and one scan
+inverter), and repair of the new paths may add up to half as many again,
+so ``cells_added`` is at most 700. The patch changes the pins of 789 nets;
+each repair buffer splits a net in two and the incremental router may move
+a few neighbours around congestion, so ``nets_rerouted`` is at most twice
+that, 1,600.

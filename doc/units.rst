@@ -728,3 +728,40 @@ unit open on ``busy`` of ``u_seq`` until they give an activity of their
 own. The gate of ``u_seq`` stays open until the sequencer gives an
 ``active`` that also covers its idle handshakes, its command pulses and the
 cycle after each event pulse.
+
+Release 1.1 ports
+-----------------
+
+Functional ECO 1 (plan, Functional ECO 1) adds one port to each of three
+units, in the patched RTL only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - port
+     - dir
+     - width
+     - function
+   * - ``cfr_budget``
+     - ``limited_tones``
+     - out
+     - 18
+     - tones with a tone scale below 8 in the last completed pair of
+       iterations, first in bits 8:0 and second in bits 17:9, a register
+       loaded by the second ``budget_done`` pulse of a symbol
+   * - ``cfr_status``
+     - ``limited``, ``limited_tones``
+     - in, out
+     - 18, 18
+     - the budget unit's output, and its copy loaded on ``symbol_done``
+       and cleared by the ``clk`` reset
+   * - ``cfr_csr``
+     - ``limited_tones``
+     - in
+     - 18
+     - level, read at 0x05C as bits 8:0 and 24:16
+
+The budget unit's gate is open whenever it counts, since it opens on
+``busy``. The holding register keeps its value with the gate closed, so
+``cfr_status`` reads a settled value at ``symbol_done``.
