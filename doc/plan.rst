@@ -991,7 +991,7 @@ The ECO's own targets are goals of its sign-off configuration on the
 frozen check's figures. No start cell may move (``cells_moved`` at most 0).
 The patch of run 020 brings in 464 cells (463 from the cones and one scan
 inverter), and repair of the new paths may add up to half as many again,
-so ``cells_added`` is at most 700. The patch changes the pins of 789 nets;
+so ``cells_added`` is at most 700. The patch changes the pins of 716 nets;
 each repair buffer splits a net in two and the incremental router may move
-a few neighbours around congestion, so ``nets_rerouted`` is at most twice
-that, 1,600.
+a few neighbours around congestion, so ``nets_rerouted`` is at most 1,600,
+a little over twice that.
