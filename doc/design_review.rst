@@ -338,3 +338,108 @@ the reason it stands.
        derives the outline from it; the README gives the bound of 1.5
        times 168,000.
      - Plan, Sizing and Floorplan; README, targets.
+
+Release 1.1 findings
+--------------------
+
+Findings from reading release 1.0 and from building the functional ECO of
+release 1.1 on its layout (runs 020 and 021 of the runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 27
+     - The edge stimulus of the bench's ``budget`` run had been chosen by a
+       search that the project did not keep, so nobody could show where the
+       constants came from or redo the choice.
+     - minor
+     - ``model/budget_edge.py`` searches the edges again from the criteria
+       of the testbench notes in a stated order and proves that every
+       committed constant meets every criterion. Its first hits are other
+       values: the constants rank 307th of 5,033 hits for user 0 and
+       13,440th of 46,335 coefficients on the second edge's tone, and the
+       second edge's tone is not reached in the search's order. The
+       original choice therefore stays unexplained beyond the criteria.
+     - ``make budget-edge-check`` (search against the committed result
+       and the bench's constants) and ``make budget-edge-check-bad`` (two
+       doctored benches fail), both in CI.
+   * - 28
+     - The design description gave the bench 9 s, and the twelve runs took
+       up to 9.5 s beside a sign-off run.
+     - minor
+     - Six passes of sign-off's bench check on the shared machine took
+       7.5 to 12.6 s, with no link to the load average, so the figure is
+       15 s, about 20% above the worst pass and far below the 40 s that
+       sign-off allows.
+     - Sign-off's bench check, ``rtl_simulation_s`` (runs 020 and 021).
+   * - 29
+     - The search of finding 27 showed that user 2's edge in the ``budget``
+       run catches a Q term clamped to any value but -32767 to -32580: a
+       clamp that stops up to 188 short of -32768 still passes scale 7.
+     - minor
+     - None in release 1.1: the bench is frozen with release 1.0, and the
+       clamp is also covered bit-exactly by the ``saturation`` run.
+     - Open for the bench.
+   * - 30
+     - The first ECO joined the new flops' scan enables and the new clock
+       gates' test enables to the ``scan_en`` port net. The extra loads at
+       the root of its buffer tree put setup at -154 ps on a grid memory's
+       chip enable before repair.
+     - serious
+     - Each new test enable joins the ``scan_en`` branch of the nearest
+       scan flop that stays.
+     - Run 020: worst setup before repair -104 ps, on a read of the
+       register bank, none through ``scan_en``.
+   * - 31
+     - The first ECO's repair padded 3,335 hold endpoints of release 1.0
+       that a new extraction read a few tenths of a picosecond under the
+       10 ps margin, and so rerouted 3,819 nets of the start.
+     - serious
+     - Repair holds every start cell and every start net but those whose
+       pins the patch changed (``dont_touch``), so only the patch's paths
+       are padded.
+     - Run 020: no hold buffer outside the patch's nets, 0 start cells
+       moved or resized.
+   * - 32
+     - New loads of the budget counters on ``symbol_start``'s flop output
+       took the path to ``u_budget.pref_shift`` from +18 ps to -3.9 ps
+       after repair.
+     - minor
+     - A new load on a signal of the start takes the copy of the signal,
+       behind the start's buffers and inverter pairs, whose driver stands
+       nearest to it.
+     - Run 020: setup +10.3 ps in the flow after the ECO.
+   * - 33
+     - Taking those copies, the patch read every inverter as a buffer, so
+       29 of the new loads sat on the inverted signal. Sign-off's equiv
+       found 73 registers differing from the resynthesized netlist, and
+       the workload read ``STATUS`` as 0 after reset on the final netlist.
+     - serious
+     - The copy's parity counts each inverter.
+     - Runs 020 and 021: the equivalence proof of the ECO netlist against
+       the patched RTL and sign-off's equiv pass.
+   * - 34
+     - The new clock gates came from synthesis as ``ICGx1`` in RVT and drove
+       their flops, a few rows away after legalization, at 118 ps of clock
+       slew at TT against sign-off's 60 ps.
+     - serious
+     - The patch builds new gates as ``ICGx3`` in SLVT, the size of most
+       gates of the start after the tree.
+     - Run 021: sign-off's clocks check.
+   * - 35
+     - Two new ``LIMITED_TONES`` flops share ``u_status.symbol_count``'s
+       clock gate, so that gated clock arrived later, and sign-off read hold
+       +8.75 ps into ``symbol_count[12]`` against release 1.0's +9.0 ps
+       while repair held the counter's data net.
+     - minor
+     - Repair also pads the data and scan inputs of every start flop whose
+       clock net took new sinks, and aims at 11 ps on the patch's paths. A
+       copy of the gate for the new flops was tried and dropped: it loaded
+       the gate's own clock net and read +8.0 ps in the flow.
+     - Run 021: sign-off's hold slack at FF.

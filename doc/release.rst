@@ -1,5 +1,107 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of the ``cfr`` hard macro is release 1.0's layout with
+functional ECO 1, which adds the read-only register ``LIMITED_TONES`` at
+0x05C (Llanquihue-CFR interface, Registers). It is commit 2ded069,
+signed off by run 021: ``make signoff RECORD=1`` from a clean checkout of
+the commit with an empty build folder. That run rebuilt release 1.0's
+layout from its frozen RTL (the same finished DEF as run 019), took the ECO
+to the GDS, built its views, ran the whole ``signoff run
+signoff/cfr_eco1.toml -j 3 --record`` and then the project's checks of the
+ECO layout. Sign-off ended SIGNOFF PASS with 30 checks passing (antenna,
+levels, faults and record N/A, the record being written by the run). The
+project's scan, Vt mix, utilization, register file, gating, idle power and
+clock checks passed; its views check was cut off when the disk filled
+(run 021).
+
+The run wrote the ECO configuration's first figures into the record, since
+sign-off takes no record in a release run. A release run of ``cfr-eco1``,
+which compares its figures with that record under the release bars, was
+not made. Release 1.0's configuration (``signoff/cfr.toml``) stays as it
+was signed off and runs by ``make signoff-1.0``; its lock and rebuilt
+checks passed on its committed views after this change (run 021).
+
+Contents of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+     - state at 1.1
+   * - RTL
+     - ``rtl/`` (frozen, release 1.0) with ``eco/rtl.patch``, built as
+       ``build/eco/src/rtl``
+     - the budget unit counts tones with a tone scale below 8, the status
+       unit holds ``LIMITED_TONES``, the register bank reads it (plan,
+       Functional ECO 1)
+   * - testbench and model
+     - ``tb/`` (frozen) with ``eco/tb.patch``; ``model/``
+     - twelve runs, ``limited`` new and ``saturation,residual`` sharing
+       one, bit-exact against the model, which gives the two counts of
+       each symbol
+   * - ECO flow
+     - ``eco/``, ``tools/eco/``, ``Makefile`` (``make eco-finish``,
+       ``eco-gds``, ``eco-views``)
+     - cones from the patched netlist built on release 1.0's finished
+       database, no start cell moved; two rebuilds into separate folders
+       gave the same DEF at every stage (run 020)
+   * - layout
+     - ``build/eco/13_finish.def``, ``build/eco/cfr.gds``
+     - the outline, pins and supply straps of release 1.0 (frozen check)
+   * - committed views
+     - ``views/eco1/cfr.lef``, ``views/eco1/cfr_SS_nldm.lib``,
+       ``views/eco1/cfr_FF_nldm.lib``
+     - equal to the views that run 021 built (sign-off's rebuilt check);
+       the LEF is release 1.0's
+   * - built views
+     - ``build/eco/views/``
+     - held to the layout by ``make eco-views-check`` (run 021)
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+From run 021's sign-off report unless another run is named: setup +16.9 ps
+at SS in mode ``func`` and hold +9.0 ps (8.956) at FF, the same worst hold
+path and slack as release 1.0; symbol latency 25,190 cycles; die 87,454
+um2; 148,330 cells by sign-off's count after synthesis; static drop at most
+2.51%; workload power 170.2 mW at TT; no DRC marker on the default draw;
+26 of 30 mutants caught over all modules and 18 of 20 in control logic;
+frozen check: 543 cells added, 138 removed, none moved or resized, 1,235
+nets rerouted. From the project's checks in the same run: SLVT 32.0%;
+``clk`` insertion 337.8 ps and skew 43.9 ps at SS; standard cells idle at
+7.5% of the workload; 96.5% of flops gated; 24 scan chains shifting 30,873
+bits correctly; longest register file read net 60.7 um.
+
+What the sign-off of release 1.1 leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything that release 1.0's sign-off leaves out (below) holds for
+release 1.1 too. In addition:
+
+- The run was made with ``--record`` and not with ``--release``, so its
+  figures were written to the record rather than compared with it.
+- Mutant 90 of the default draw survives: ``u_budget.limited_second``
+  stuck at 0 in the logic of ``limited_first`` only. The mutant also loads
+  the second iteration's count into ``limited_first`` where the second
+  iteration ends, but ``limited_tones`` takes the old value in that same
+  edge, and the next symbol's first iteration loads ``limited_first`` again
+  before it is read, so no port can show it. This
+  is argued, not proved: sign-off does not try survivors on a design of
+  this size.
+- The new ``limited`` run checks that ``LIMITED_TONES`` changes only
+  with ``SYMBOL_COUNT`` by paired reads, which cannot tell whether the two
+  load in exactly the same cycle.
+- The budget run's user 2 edge does not catch a Q term clamped up to 188
+  short of -32768 (design review, row 29).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the ``cfr`` hard macro is commit 1d6c580 (RTL of e828591),
 signed off by run 019. That run was ``make signoff RELEASE=1
@@ -18,7 +120,7 @@ adds ``--release`` and nothing else, and without ``RECORD=1`` the run
 compares its figures with the record rather than writing it.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +160,8 @@ Contents
      - ``tb/``, ``model/``
      - twelve runs, bit-exact against the reference model
 
-Figures of the release
-----------------------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 From run 019's sign-off report unless another run is named: setup +20.6 ps
 at SS in mode ``func`` (+569.9 ps in mode ``shift``) and hold +9.0 ps at
@@ -75,8 +177,8 @@ control logic. From the project's checks in the same run: SLVT 32.0%;
 routed netlist; the Liberty views within 3.0 ps of the block's own timing
 on 626 arcs at each corner.
 
-What the sign-off leaves out
-----------------------------
+What the sign-off of release 1.0 leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The memories are abstract views: black boxes with no layout inside in
   the GDS, in DRC and in LVS; their timing views are typical only and
