@@ -15,8 +15,8 @@ signoff/cfr_eco1.toml -j 3 --record`` and then the project's checks of the
 ECO layout. Sign-off ended SIGNOFF PASS with 30 checks passing (antenna,
 levels, faults and record N/A, the record being written by the run). The
 project's scan, Vt mix, utilization, register file, gating, idle power and
-clock checks passed; its views check was cut off when the disk filled
-(run 021).
+clock checks passed, and its views check passed on a second call after
+the disk had filled (run 021).
 
 The run wrote the ECO configuration's first figures into the record, since
 sign-off takes no record in a release run. A release run of ``cfr-eco1``,

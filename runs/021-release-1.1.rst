@@ -22,9 +22,10 @@ The record check is N/A because the run wrote the record
 through all 24 chains, Vt mix, utilization, register file, clock gating,
 idle power) and ``eco-clock-check`` passed. ``eco-views-check`` failed
 when the machine's disk filled (``ODB-0172 ... No space left on device``)
-beside other builds; it was not repeated within the session, so the views
-check of release 1.1 is not shown by this run (it passed in the
-development build's ``make eco-views`` only as far as building the views).
+beside other builds. After space was freed, ``make eco-views-check`` in the
+same checkout rebuilt the ECO stages that the full disk had cut short (to
+the same finished DEF, MD5 57a17b1b...) and passed: 48 items, with its
+three broken copies failing as they should.
 
 Release 1.0 against release 1.1
 -------------------------------
@@ -79,7 +80,7 @@ register bank's new read multiplexer and the budget unit's counters.
 Not run or not shown
 --------------------
 
-- ``eco-views-check`` (disk full, above).
+- ``eco-views-check`` ran after the whole run, not within it (above).
 - A ``--release`` run of ``cfr-eco1`` against the record written here.
 - Release 1.0's whole sign-off (``make signoff-1.0``) was not repeated; its
   lock and rebuilt checks passed on its committed views after the change.
