@@ -24,7 +24,7 @@ idle power) and ``eco-clock-check`` passed. ``eco-views-check`` failed
 when the machine's disk filled (``ODB-0172 ... No space left on device``)
 beside other builds. After space was freed, ``make eco-views-check`` in the
 same checkout rebuilt the ECO stages that the full disk had cut short (to
-the same finished DEF, MD5 57a17b1b...) and passed: 48 items, with its
+the same finished DEF as the development build, MD5 aa140f1f...) and passed: 48 items, with its
 three broken copies failing as they should.
 
 Release 1.0 against release 1.1
