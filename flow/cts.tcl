@@ -50,20 +50,6 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 
-# the coefficient gate takes its enable straight from coef_tvalid, so its clock comes a few buffers late and
-# the builder shortens the tree below it by as much
-foreach inst $gates { if {[string match u_cg_coef* [plain [$inst getName]]]} { set gate $inst } }
-set pin [$gate findITerm CLK]
-set net [$pin getNet]
-lassign [$pin getAvgXY] - x y
-for {set stage 0} {$stage < $coef_gate_delay} {incr stage} {
-  set next [odb::dbNet_create $block coef_gate_clock_$stage]
-  $next setSigType CLOCK
-  $pin disconnect
-  add_buffer coef_gate_delay_$stage $clock_delay_buffer $x $y $net $next
-  $pin connect $next
-  set net $next
-}
 detailed_placement
 
 # memory clock pins leave the net while the tree is built, so the builder gives them no tree of their own

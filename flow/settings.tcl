@@ -47,7 +47,6 @@ set clock_max_skew 40
 set unit_gates {u_cg_*}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set memory_delay_buffer BUFx8_ASAP7_75t_L
-set coef_gate_delay 0
 set clock_balance_tolerance 8
 set hold_margin 5
 
