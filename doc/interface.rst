@@ -163,9 +163,11 @@ Grid input
 A grid beat carries tones ``2t`` (bits 31:0) and ``2t + 1`` (bits 63:32)
 of one antenna, each as I in the low and Q in the high half. A symbol is
 2,304 beats, antenna 0 to 15, 144 beats an antenna, with ``grid_tlast`` on
-the last beat. A symbol is accepted only while the enable bit is set, the
-core-reset bit is clear and the previous symbol's final pass has read its
-last grid word. Within a symbol, ``grid_tready`` drops for a cycle whenever
+the last beat. A symbol's first beat is accepted only while the enable bit
+is set, the core-reset bit is clear and the previous symbol's final pass
+has read its last grid word. The later beats are accepted whatever the
+enable bit, but the first iteration starts only while it is set
+(Registers). Within a symbol, ``grid_tready`` drops for a cycle whenever
 the target macros are busy with the lanes.
 
 A ``grid_tlast`` on any beat but the 2,304th, or its absence on the
@@ -173,7 +175,11 @@ A ``grid_tlast`` on any beat but the 2,304th, or its absence on the
 status bit is set, and the stream then discards beats up to and including
 the next ``grid_tlast``, also when the failing beat carried ``grid_tlast``
 itself. Each beat discarded after the failing beat is counted in
-``GRID_DISCARD``. The beats of the discarded symbol are not.
+``GRID_DISCARD``. The beats of the discarded symbol are not. ``busy``
+falls within a few cycles of the failing beat if the symbol's first
+iteration has not started, and otherwise when its schedule stops at the
+next slot boundary. It stays high while an earlier symbol is still in
+flight.
 
 Coefficient input
 ~~~~~~~~~~~~~~~~~
@@ -181,7 +187,8 @@ Coefficient input
 A coefficient beat carries one coefficient in bits 23:0 (I in 11:0, Q in
 23:12). A set is 384 beats in antenna, group, user order (user fastest,
 then group, then antenna), with ``coef_tlast`` on the last beat. A set is
-written to the free slot of the coefficient memory. ``coef_tready`` waits
+written to the slot that ``active_slot`` does not name. A reset of ``clk``
+empties both slots and makes slot 0 active. ``coef_tready`` waits
 for ``coef_tvalid``: it rises no earlier than the cycle after ``coef_tvalid``
 is first seen high, and it is low in a cycle whose previous cycle had
 ``coef_tvalid`` low, so each burst of beats starts one cycle after its
@@ -189,9 +196,9 @@ first valid. ``coef_tready`` is also low while no slot is free (one slot
 active and the other holding a complete set that is waiting for the next
 symbol), and while the core-reset bit is set.
 
-A set becomes active at the start of the next symbol, that is at the first
-iteration's start. A set that arrives during a symbol never affects that
-symbol. If a second complete set arrives before the first is activated,
+A set becomes active at the start of a symbol's first iteration, which
+comes at the earliest once antenna 0 is loaded. A set completed before
+that start applies to that symbol, and a later one to the next symbol. If a second complete set arrives before the first is activated,
 the stream waits (``coef_tready`` low) until the swap frees a slot. A
 symbol whose iteration would start while no complete set has ever been
 received waits with its grid loaded until one arrives.
@@ -202,6 +209,9 @@ and the stream discards beats up to and including the next ``coef_tlast``,
 also when the failing beat carried ``coef_tlast`` itself. Each beat
 discarded after the failing beat is counted in ``COEF_DISCARD``. The beats
 of the partial set are not.
+
+A stream that ``RESUME`` marks (Reset behaviour) counts each beat that it
+discards in ``GRID_DISCARD`` or ``COEF_DISCARD`` and sets no framing bit.
 
 Output
 ~~~~~~
@@ -334,7 +344,7 @@ OKAY.
 
 ``STATUS`` bits 0 and 5 to 8 are sticky in the ``clk`` domain.
 ``core_reset`` is set by a reset of ``clk`` and cleared only by
-``clear_core_reset``. Bits 5 to 8 are cleared by ``clear_status``, which
+``clear_core_reset``, which has no effect while ``core_reset`` is clear. Bits 5 to 8 are cleared by ``clear_status``, which
 also clears the four event counters (``SEC_COUNT`` to ``COEF_DISCARD``) but
 not ``SYMBOL_CYCLES``, ``SYMBOL_COUNT`` or ``LIMITED_TONES``. ``symbol_done`` is set when a symbol's last
 output beat moves. ``busy`` is high from a symbol's first grid beat to its
@@ -359,15 +369,33 @@ the counts with a symbol, software reads ``SYMBOL_COUNT`` before and after
 reads 0 after power-on and after a reset of ``clk``, and a reset of
 ``clk_cfg`` or ``clear_status`` leaves it unchanged.
 
-``inject`` arms a one-shot error injection in each lane of the lane mask:
-the next write to that word of that grid macro of the lane has the first
-bit (0 to 38) inverted, and also the second bit when ``double`` is set. A
-write that arrives while an earlier injection is still armed replaces it.
+A grid word holds the sample in bits 31:0 and the seven check bits of a
+Hsiao (39,32) code in bits 38:32 (Llanquihue-CFR units, Grid words
+and macros), and the bit numbers of ``INJECT`` count over these 39 bits. Every
+read that corrects a word counts it in ``SEC_COUNT``, so a single error in
+a working-grid word is counted once by each iteration.
 
-``CTRL``, ``CLIP_LEVEL``, ``RESIDUAL_GAIN``, ``USER_MOD`` and
-``USER_PREF`` are sampled by the core at the start of each symbol's first
-iteration. A register write during a symbol therefore takes effect at the
-next symbol.
+``inject`` copies ``INJECT`` and arms a one-shot error injection in each
+macro group of the lane mask (bit ``g`` selects group ``g``; group 0 holds
+macros 0 to 2 and serves lane 0, group 1 macros 3 to 5 and lane 1): the
+next write to that word of that macro of the group has the first bit (0 to
+38) inverted, and also the second bit when ``double`` is set. A later write
+of ``INJECT`` changes only the next injection. A new ``inject`` replaces
+the armed injections of both groups. With ``LANES = 1``, antenna ``a``
+uses group ``a mod 2`` with ``ai = a / 2`` in the word formulas
+(Llanquihue-CFR plan, Memories), and its reorder buffer is buffer
+``a mod 2`` of that group.
+
+``CLIP_LEVEL``, ``RESIDUAL_GAIN``, ``USER_MOD`` and ``USER_PREF`` are
+sampled by the core at the start of each symbol's first iteration, which
+comes at the earliest once antenna 0 is loaded. A write completed before
+that start applies to that symbol, and a later one to the next symbol.
+A symbol's first beat and the start of its first iteration both need
+``enable``. A symbol whose first iteration has started runs to its end
+whatever ``enable`` does.
+
+An event shows in ``STATUS`` and the counters within 8 ``clk`` cycles, and
+a command acts within 8 ``clk`` cycles of its write's handshake.
 
 Each command bit is a toggle in the register bank, inverted by a write of
 1, and the core acts once on each change. A write to ``COMMAND`` with
@@ -387,10 +415,13 @@ Requests that meet
    * - a lane write and a lane read on one grid macro
      - the read goes first; the write waits in the macro's write buffer,
        and a full buffer raises the hold
-   * - a coefficient set arriving during a symbol
-     - it fills the free slot and becomes active at the next symbol start
+   * - a coefficient set completed during a symbol
+     - it fills the slot that ``active_slot`` does not name and applies to
+       that symbol if completed before its first iteration starts, else to
+       the next symbol
    * - a register write during a symbol
-     - it takes effect at the next symbol start
+     - it applies to that symbol if completed before its first iteration
+       starts, else to the next symbol
    * - two SEC-DED events in one cycle (two lanes)
      - both are counted
    * - ``clear_status`` in the cycle of a counted event

@@ -5,8 +5,9 @@ Llanquihue-CFR is the crest-factor reduction block of the baseband ASIC in a
 16T16R massive-MIMO radio unit. It takes one precoded OFDM symbol as a
 frequency-domain grid of 16 antennas by 288 tones, clips the time-domain
 peaks of every antenna in two iterations while holding the error that each
-of four users receives within the EVM budget of its modulation, and streams
-the symbol out in the time domain. The block is hardened as one flat ASAP7
+of four users receives within the EVM budget of its modulation wherever the
+16-bit arithmetic does not saturate (Budget check and tone scale), and
+streams the symbol out in the time domain. The block is hardened as one flat ASAP7
 macro. The level and the top module are both named ``cfr``.
 
 The carrier is one 10 MHz NR carrier at 30 kHz subcarrier spacing (24
@@ -297,6 +298,11 @@ with ``m`` the user's cumulative error (zero in the first iteration):
   with ``round3(x) = floor((x + 4) / 8)``
 
 The tone scale of the first iteration is ``s1`` and of the second ``s2``.
+
+The test bounds each user's error on the grid that goes out wherever no
+error sum, cumulative error or grid update saturates. Grid values near full
+scale can exceed the budget, because the test then works on the saturated
+error and not on the error that the output carries.
 
 Grid update
 ~~~~~~~~~~~
@@ -618,7 +624,8 @@ Clock, power and test
 The clock enters at the centre of the north edge and reaches a root buffer
 at the core centre. Each unit (each lane, the MAC array with the register
 file, the budget unit, the sequencer and the loader) has one clock gate next
-to the root, which is off whenever that unit is idle. Register enables below
+to the root. Every gate but the sequencer's is off whenever its unit is
+idle, and the sequencer's gate stays open. Register enables below
 that become clock gates in synthesis. Together they put at least 90% of
 flops behind a gate. Insertion delay must stay within 380 ps (450 ps for
 ``clk_cfg``) and skew within 60 ps. ``clk_cfg`` is balanced to ``clk``
@@ -633,9 +640,11 @@ M6 straps at 2.16 um pitch under the M8 mesh and M5 straps at 1.08 um pitch
 down to every M4 pin.
 Static drop is held to 3% per rail at the workload's power, with 3.0 mW per
 grid macro, 2.0 mW per 256x128 macro and 1.0 mW per two-port macro added.
-The feed points are a regular bump array on the M9 straps. Flops and the
-clock tree use LVT, SLVT is used only on paths that need it and stays below
-35% of cells, and RVT serves where slack allows.
+The feed points are a regular bump array on the M9 straps. Flops use LVT,
+SLVT is used only on paths that need it and stays below 35% of cells, and
+RVT serves where slack allows. The clock tree is built from SLVT buffers,
+and the delay chains of ``clk_cfg`` and the memories from LVT buffers
+(Flow).
 
 Scan uses 24 chains, balanced by flop count and stitched by placement after
 the first global placement. The ``clk_cfg`` flops form their own chain, and
@@ -876,12 +885,13 @@ was given. No chain ends on a reset synchronizer. The chains are listed in
 ``scan_en`` gets its buffer tree from the placement repair.
 
 The six unit clock gates are moved to the core centre before the tree is
-built, and the tree is built from the two clock ports with LVT buffers
-(``BUFx24`` at the root) and clock wires estimated on M5. The memory clock
+built, and the tree is built from the two clock ports with buffers of
+``BUFx4`` to ``BUFx16f`` (``BUFx24`` at the root) and clock wires estimated
+on M5. The memory clock
 pins are taken off their nets while the tree is built, because the builder
 would otherwise give the memories a tree of their own. Each memory then gets
 a buffer of its own fed one level above the register leaf nearest to it, and
-strong buffers are added in front of it until it arrives with the mean of
+``BUFx8`` buffers are added in front of it until it arrives with the mean of
 the ``clk`` registers. ``clk_cfg`` gets a chain of ``BUFx2`` at its port
 until its registers arrive with the ``clk`` registers, since the builder
 times the two trees apart.
@@ -905,9 +915,9 @@ After detailed routing an ECO stage extracts the wires and repairs setup
 and hold at SS, TT and FF together, with 3 ps of setup and 10 ps of hold
 margin, and routes the changed nets again; fill follows in the finish
 stage. Sign-off extracts on its own and, on run 008, saw hold misses of up
-to 15 ps that the flow's own timing did not show. The clock tree is built
-from SLVT buffers, since LVT ones gave 407 ps of insertion delay at SS on
-run 010 against 380 ps.
+to 15 ps that the flow's own timing did not show. LVT tree buffers gave
+407 ps of insertion delay at SS on run 010 against 380 ps, hence the SLVT
+tree.
 
 RTL freeze
 ----------
