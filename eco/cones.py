@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Write the patch that takes a layout's netlist to a resynthesized one.
 
-usage: cones.py OLD_NETLIST NEW_NETLIST LIBERTY_DIR PATCH [--prefix eco1_]
+usage: cones.py OLD_NETLIST NEW_NETLIST LIBERTY_DIR PATCH [--prefix eco_]
 
 Both netlists come from the same synthesis script, so registers, macros and ports keep their names
 while gates and nets are numbered afresh. Every net is simulated on the same random words in both
 netlists, with each register output, macro output and input port given a word drawn from its name.
 A register whose data, or whose clock gate's enable, differs between the two is changed, and one
 that only the new netlist has is new. The patch brings in the fan-in cones of both from the new
-netlist, up to register, macro and port boundaries, and names the old data nets that they replace.
+netlist, up to register, macro and port boundaries, and names the old data and enable nets that they
+replace; a changed enable goes to the layout's clock gate of the same registers.
 """
 import gzip
 import glob
@@ -23,7 +24,7 @@ MASK = (1 << WORD) - 1
 arguments = [word for word in sys.argv[1:] if not word.startswith("--")]
 options = dict(word[2:].split("=", 1) for word in sys.argv[1:] if word.startswith("--") and "=" in word)
 old_file, new_file, lib_dir, patch_file = arguments
-prefix = options.get("prefix", "eco1_")
+prefix = options.get("prefix", "eco_")
 
 
 def block(text, start):
@@ -309,13 +310,32 @@ def collect(net):
                 stack.append(load_net)
 
 
+def gate_sinks(netlist, gate):
+    return {load for load, pin in netlist.loads[netlist.instances[gate][1]["GCLK"]]}
+
+
+# a changed clock gate enable: the layout's gate keeps its place and takes the new enable, which needs
+# the same registers behind the gate in both netlists
 roots = []
+changed_gates = set()
 for name, pins in changed:
     connections = new_registers[name][1]
     for pin in pins:
         if pin == "CLK":
-            print("\n".join(f"changed {n} {' '.join(p)}" for n, p in changed))
-            sys.exit(f"{name}: its clock gate enable changed, which this patch does not handle")
+            old_net = old_registers[name][1].get("CLK")
+            new_net = connections.get("CLK")
+            if old.gate_enable(old_net) is None or new.gate_enable(new_net) is None:
+                sys.exit(f"{name}: a clock gate is added or removed in front of it, which this patch does not handle")
+            old_gate = old.driver[old_net][0]
+            new_gate = new.driver[new_net][0]
+            if old_gate in changed_gates:
+                continue
+            if gate_sinks(old, old_gate) != gate_sinks(new, new_gate):
+                sys.exit(f"{name}: its clock gates {old_gate} and {new_gate} serve different registers")
+            changed_gates.add(old_gate)
+            roots.append((old_gate, "ENA", new.instances[new_gate][1]["ENA"]))
+            collect(new.instances[new_gate][1]["ENA"])
+            continue
         roots.append((name, pin, connections[pin]))
         collect(connections[pin])
 for name in added:

@@ -291,12 +291,12 @@ dict for {unit flops} $groups {
   # an odd path gets an inverter, so that the chain keeps its polarity
   set cells [lmap inst $path { plain [$inst getName] }]
   if {[llength $path] % 2} {
-    set cell [odb::dbInst_create $block $inverter "scan_eco1_inverter_$unit"]
+    set cell [odb::dbInst_create $block $inverter "scan_eco_inverter_$unit"]
     lassign [[lindex $path end] getLocation] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block "scan_eco1_${unit}_inverted"]
+    set net [odb::dbNet_create $block "scan_eco_${unit}_inverted"]
     [$cell findITerm Y] connect $net
     dict set created [$cell getName] $cell
     lappend cells "inverter [plain [$cell getName]]"

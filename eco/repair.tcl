@@ -40,17 +40,26 @@ set fd [open $build/reports/eco_nets.txt]
 set patch_nets [dict create]
 foreach name [split [string trim [read $fd]] \n] { dict set patch_nets $name 1 }
 close $fd
-# a flop of the start whose clock net took new sinks arrives a little later, so its own data and scan
-# inputs are repaired too
+# a flop of the start whose clock net took new sinks, directly or through a clock gate on that net,
+# arrives a little later, so its own data and scan inputs are repaired too
 foreach name [dict keys $patch_nets] {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
+  set clock_nets [list [$block findNet $name]]
+  foreach iterm [[lindex $clock_nets 0] getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[$inst getMaster] getName]]} continue
-    if {[dict exists $new_cells [plain [$inst getName]]]} continue
-    foreach pin {D SI} {
-      set input [[$inst findITerm $pin] getNet]
-      if {$input ne "NULL"} { dict set patch_nets [$input getName] 1 }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} { lappend clock_nets $gated }
+    }
+  }
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[$inst getMaster] getName]]} continue
+      if {[dict exists $new_cells [plain [$inst getName]]]} continue
+      foreach pin {D SI} {
+        set input [[$inst findITerm $pin] getNet]
+        if {$input ne "NULL"} { dict set patch_nets [$input getName] 1 }
+      }
     }
   }
 }
