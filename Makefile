@@ -162,7 +162,7 @@ early-routed: $(BUILD)/12_eco.odb
 # sign-off's checks of the RTL and the testbench, which need no layout: the ECO's patched RTL and bench
 # with coverage and mutants, and release 1.0's frozen RTL and bench
 signoff-ci: eco-src
-	signoff run signoff/cfr_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 	signoff run signoff/cfr.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
 
 # reference model tests
@@ -234,13 +234,13 @@ define signoff_run
 	[ -z "$$failed" ]
 endef
 
-# release 1.1: release 1.0's layout, the functional ECO on it to GDS with its views, the ECO
+# release 1.2: release 1.0's layout, the ECO on it to GDS with its views, the ECO
 # configuration's whole sign-off, then the project's checks of the ECO layout
 signoff:
 	@echo "commit $$(git describe --always --dirty)"
 	$(MAKE) gds
 	$(MAKE) eco-gds eco-views eco-frozen-check
-	$(call signoff_run,signoff/cfr_eco1.toml,cfr_eco1,eco-checks eco-clock-check eco-views-check)
+	$(call signoff_run,$(ECO_CONFIG),cfr_eco2,eco-checks eco-clock-check eco-views-check)
 
 # release 1.0 alone, as it was signed off, with its own checks
 signoff-1.0:

@@ -928,31 +928,53 @@ registers only, twiddle table cut to its first octant). A later change to
 failing test, written in its commit message and in the record of the run
 that shows it.
 
-Functional ECO 1 (release 1.1)
-------------------------------
+Release 1.2 ECO
+---------------
 
-Release 1.1 adds ``LIMITED_TONES`` (Llanquihue-CFR interface, Registers)
-to the released layout as a functional ECO. The RTL of release 1.0 stays
-frozen, and ``eco/rtl.patch`` changes a copy of it that make builds under
-``build/eco/src``:
+Release 1.2 is release 1.0's layout with one functional ECO, which adds
+``LIMITED_TONES`` (Llanquihue-CFR interface, Registers) and repairs four
+faults of the frozen RTL. The RTL of release 1.0 stays frozen.
+``eco/rtl.patch`` (functional ECO 1) and then ``eco/rtl_repair.patch``
+change a copy of it that make builds under ``build/eco/src``.
+
+Functional ECO 1:
 
 - The budget unit counts the tones whose tone scale is below 8 (no user
   passes scale 8) as each scale is written to the tone-scale table. The end
   of an iteration (``budget_done``) moves the first iteration's count to a
   holding register, and the end of the second moves both counts to an
-  18-bit output. A symbol start clears the count, so a symbol that is
-  aborted between its iterations leaves nothing behind.
-- The status unit loads that output into ``LIMITED_TONES`` on
-  ``symbol_done``, in the same cycle as ``SYMBOL_COUNT``, and only a reset
-  of ``clk`` clears it. The budget unit's output holds until the next
-  symbol's second iteration ends, which is long after the previous symbol's
-  last output beat, because the next symbol cannot start its first
-  iteration before the final pass has read the grid.
+  18-bit output and inverts a toggle. A symbol start clears the count, so a
+  symbol that is aborted between its iterations leaves nothing behind.
+- The status unit queues each pair of counts from the toggle to the
+  symbol's ``symbol_done`` in two entries and loads ``LIMITED_TONES`` from
+  the head of the queue in the same cycle as ``SYMBOL_COUNT``. Two entries
+  are needed because the next symbol can finish both iterations while the
+  last beats of the previous one wait in the output FIFO under
+  backpressure. A third cannot arrive, because the symbol after that one
+  starts its first iteration only once the next symbol's final pass has
+  drained, which needs the previous symbol's last beat to have moved. An
+  assertion checks both bounds. Only a reset of ``clk`` clears the queue
+  and the register.
 - The register bank reads it at word address 0x017 like the other
   ``clk`` counters, as a stable value.
 
-The change adds 55 registers and moves no existing one. The budget unit's
-new registers are on its unit clock gate, so the idle gating is unchanged.
+Repairs:
+
+- The status unit issues ``clear_core_reset`` only while ``core_reset``
+  is set. The coefficient loader, which acts on every pulse, then cannot
+  restart its beat count or start a discard under a set in progress.
+- The schedule tells the feeds when to start a slot's reads (``slot_ready``,
+  now a registered pulse) in the cycle after it starts counting the slot's
+  gap, instead of letting each feed test the loaded antenna count a cycle
+  later. A framing error that clears the count in the gap's first cycle
+  then leaves a slot whose reads were issued, and the abort at the next
+  slot start discards it as before.
+- An iteration has ``2 * N + LANES + 1`` slots (``N = 16 / LANES``): 19
+  with two lanes as before, and 34 with one lane, which has no second lane
+  one slot behind. The ``LANES = 2`` netlist does not change.
+
+The ECO adds 96 registers (55 for ``LIMITED_TONES``, 40 for its queue and
+the toggle, one for ``slot_ready``) and moves no existing one.
 
 The ECO takes release 1.0's finished database (``build/flow/13_finish``)
 through five stages of its own in ``build/eco``:
@@ -969,12 +991,14 @@ through five stages of its own in ``build/eco``:
        per net, with every register, macro and input port given a word of
        its name; a register whose data or clock-gate enable differs, or
        whose new data cone reads a new register, is changed; the fan-in
-       cones of the changed and new registers are written from the patched
-       netlist, up to registers, macros and ports
+       cones of the changed and new registers, and the new enables of the
+       clock gates in front of changed registers, are written from the
+       patched netlist, up to registers, macros and ports
    * - patch
      - ``eco/patch.tcl``
      - fillers out and every other cell held, the cones built with new flops
-       as scan flops, changed registers moved to their new data, the old
+       as scan flops, changed registers and clock gates moved to their new
+       data and enables, the old
        cones swept once nothing reads them, every new load on a signal of
        the start taken from the nearest copy of it behind buffers and
        inverter pairs, scan enables from the nearest branch, the new flops
@@ -999,9 +1023,9 @@ The GDS, the views and the project's checks are then built from
 
 The ECO's own targets are goals of its sign-off configuration on the
 frozen check's figures. No start cell may move (``cells_moved`` at most 0).
-The patch of run 020 brings in 464 cells (463 from the cones and one scan
-inverter), and repair of the new paths may add up to half as many again,
-so ``cells_added`` is at most 700. The patch changes the pins of 716 nets;
-each repair buffer splits a net in two and the incremental router may move
-a few neighbours around congestion, so ``nets_rerouted`` is at most 1,600,
-a little over twice that.
+The patch brings in 652 cells (650 from the cones and two scan inverters),
+and repair of the new paths may add up to half as many again, so
+``cells_added`` is at most 1,000. The patch changes the pins of 983 nets.
+Each repair buffer splits a net in two, and the incremental router may
+move a few neighbours around congestion, so ``nets_rerouted`` is at most
+2,200, a little over twice that.

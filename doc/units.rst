@@ -729,11 +729,11 @@ own. The gate of ``u_seq`` stays open until the sequencer gives an
 ``active`` that also covers its idle handshakes, its command pulses and the
 cycle after each event pulse.
 
-Release 1.1 ports
+Release 1.2 ports
 -----------------
 
-Functional ECO 1 (plan, Functional ECO 1) adds one port to each of three
-units, in the patched RTL only.
+The ECO of release 1.2 (plan, Release 1.2 ECO) adds these ports, in the
+patched RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -750,12 +750,18 @@ units, in the patched RTL only.
      - tones with a tone scale below 8 in the last completed pair of
        iterations, first in bits 8:0 and second in bits 17:9, a register
        loaded by the second ``budget_done`` pulse of a symbol
+   * - ``cfr_budget``
+     - ``limited_toggle``
+     - out
+     - 1
+     - inverted whenever ``limited_tones`` is loaded
    * - ``cfr_status``
-     - ``limited``, ``limited_tones``
-     - in, out
-     - 18, 18
-     - the budget unit's output, and its copy loaded on ``symbol_done``
-       and cleared by the ``clk`` reset
+     - ``limited``, ``limited_toggle``, ``limited_tones``
+     - in, in, out
+     - 18, 1, 18
+     - the budget unit's output and toggle, and the register loaded from
+       the head of a two-entry queue on ``symbol_done``, cleared by the
+       ``clk`` reset
    * - ``cfr_csr``
      - ``limited_tones``
      - in
@@ -763,5 +769,12 @@ units, in the patched RTL only.
      - level, read at 0x05C as bits 8:0 and 24:16
 
 The budget unit's gate is open whenever it counts, since it opens on
-``busy``. The holding register keeps its value with the gate closed, so
-``cfr_status`` reads a settled value at ``symbol_done``.
+``busy``. Its output and toggle keep their values with the gate closed,
+and ``cfr_status``, on the free clock, sees each change of the toggle once
+and queues the output that came with it.
+
+In the patched RTL, ``slot_ready`` of ``cfr_seq_sched`` is a registered pulse, high in
+the cycle after the schedule starts counting a slot's gap. A feed starts
+the slot's reads on it and no longer tests the loaded antenna count
+itself. ``clear_core_reset`` of ``cfr_status`` pulses only while
+``core_reset`` is set.

@@ -1,7 +1,8 @@
-# functional ECO 1: the patched copy of the frozen sources, its synthesis, and the ECO on
-# release 1.0's finished layout
+# the ECO of release 1.2 (functional ECO 1 and its repairs): the patched copy of the frozen sources,
+# its synthesis, and the ECO on release 1.0's finished layout
 ECO = build/eco
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_CONFIG = signoff/cfr_eco2.toml
+ECO_PATCHES = eco/rtl.patch eco/rtl_repair.patch $(wildcard eco/tb.patch eco/tb_repair.patch)
 ECO_SOURCES = $(wildcard rtl/*.v rtl/*.vh tb/*.sv models/*.v)
 ECO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -73,17 +74,17 @@ eco-gds: $(ECO)/cfr.gds
 
 # hand-off views and the project's checks of the ECO layout: the release 1.0 rules, pointed at the ECO's
 # build folder, in a make of their own, with their own snapshot folder
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) CHECKS=build/checks/eco1 DESIGN_JSON=eco/design.json
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) CHECKS=build/checks/eco2 DESIGN_JSON=eco/design.json
 eco-views: $(ECO)/13_finish.odb
 	$(ECO_MAKE) views
 eco-views-update: $(ECO)/13_finish.odb
-	$(ECO_MAKE) views-update VIEWS_DIR=views/eco1
+	$(ECO_MAKE) views-update VIEWS_DIR=views/eco2
 eco-views-check: $(ECO)/13_finish.odb
 	$(ECO_MAKE) views-check
 eco-checks: $(ECO)/13_finish.odb
 	$(ECO_MAKE) checks STAGE=13_finish
 eco-clock-check: $(ECO)/13_finish.odb
-	$(ECO_MAKE) clock-check-routed CLOCK_BAD=build/checks/eco1_clock_bad
+	$(ECO_MAKE) clock-check-routed CLOCK_BAD=build/checks/eco2_clock_bad
 
 # picture of the ECO layout, the patch's cells marked
 $(ECO)/reports/eco.png: $(ECO)/13_finish.odb eco/picture.tcl eco/overlay.py
@@ -101,11 +102,11 @@ eco-equivalence: $(ECO)/3_repair.odb
 # first name dropped, which must fail
 .PHONY: eco-frozen-check
 eco-frozen-check: $(ECO)/1_patch.odb
-	python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt signoff/cfr_eco1.toml --check
-	@mkdir -p build/checks/eco1
-	sed '0,/^  "/{/^  "/d}' signoff/cfr_eco1.toml > build/checks/eco1/bad_except.toml
-	! python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt build/checks/eco1/bad_except.toml --check > build/checks/eco1/bad_except.txt 2>&1
-	grep "does not match" build/checks/eco1/bad_except.txt
+	python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt $(ECO_CONFIG) --check
+	@mkdir -p build/checks/eco2
+	sed '0,/^  "/{/^  "/d}' $(ECO_CONFIG) > build/checks/eco2/bad_except.toml
+	! python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt build/checks/eco2/bad_except.toml --check > build/checks/eco2/bad_except.txt 2>&1
+	grep "does not match" build/checks/eco2/bad_except.txt
 
 # router violations and slack of the ECO's repair stage, against the open items
 .PHONY: eco-route-check eco-early
@@ -114,6 +115,6 @@ eco-route-check:
 
 # sign-off's constraint and tap checks on the repaired ECO layout
 eco-early: $(ECO)/3_repair.odb
-	signoff run signoff/cfr_eco1.toml -j $(THREADS) --early $(ECO)/3_repair.def
+	signoff run $(ECO_CONFIG) -j $(THREADS) --early $(ECO)/3_repair.def
 
 endif

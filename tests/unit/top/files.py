@@ -2,7 +2,8 @@
 """Print a simulator file list for a bench of the top: the design's files from design.json, the kit's
 cell models that the RTL instantiates, then the bench files given on the command line.
 
-usage: files.py [--replace DIR] [--own-cells] BENCH.sv ...
+usage: files.py [--design FILE] [--replace DIR] [--own-cells] BENCH.sv ...
+--design FILE reads another design description, such as the ECO's, in place of design.json.
 --replace DIR puts DIR/NAME in place of every design file of the same NAME (a changed copy under test).
 --own-cells takes the behavioural cell models beside this script in place of the kit's, for two-state
 simulators, in which the kit's sequential primitives race.
@@ -13,6 +14,10 @@ import os
 import sys
 
 arguments = sys.argv[1:]
+design_file = "design.json"
+if arguments[:1] == ["--design"]:
+    design_file = arguments[1]
+    arguments = arguments[2:]
 replace = None
 if arguments[:1] == ["--replace"]:
     replace = arguments[1]
@@ -20,18 +25,19 @@ if arguments[:1] == ["--replace"]:
 own_cells = "--own-cells" in arguments
 arguments = [name for name in arguments if name != "--own-cells"]
 
-design = json.load(open("design.json"))
+design = json.load(open(design_file))
 files = []
 for pattern in design["files"]:
     matches = sorted(glob.glob(pattern))
     if not matches:
-        sys.exit(f"design.json names {pattern}, which matches no file")
+        sys.exit(f"{design_file} names {pattern}, which matches no file")
     files += matches
-unlisted = sorted(set(glob.glob("rtl/*.v")) - set(files))
+rtl_folder = os.path.dirname(next(name for name in files if name.endswith("/cfr.v") or name == "rtl/cfr.v"))
+unlisted = sorted(set(glob.glob(os.path.join(rtl_folder, "*.v"))) - set(files))
 if unlisted:
-    sys.exit(f"design.json leaves out {', '.join(unlisted)}")
+    sys.exit(f"{design_file} leaves out {', '.join(unlisted)}")
 if len(set(files)) != len(files):
-    sys.exit("design.json names a file twice")
+    sys.exit(f"{design_file} names a file twice")
 if replace:
     files = [os.path.join(replace, os.path.basename(name)) if os.path.exists(os.path.join(replace, os.path.basename(name))) else name
              for name in files]
