@@ -190,7 +190,7 @@ ci:
 	step() { echo "== make $$*"; if $(MAKE) --no-print-directory "$$@"; then passed="$$passed $$1"; else failed="$$failed $$1"; return 1; fi; }; \
 	mkdir -p build; rm -f build/signoff-ci.status; \
 	{ $(MAKE) --no-print-directory signoff-ci > build/signoff-ci.log 2>&1; echo $$? > build/signoff-ci.status; } & \
-	step model-test; step budget-edge-check; step budget-edge-check-bad; step reset-check; \
+	step model-test; step budget-edge-check; step budget-edge-check-bad; step reset-check; step eco-bench-one-lane; \
 	if step eco picture-route; then \
 	  for name in $(CI_ROUTED); do step $$name; done; \
 	  if step eco-repair; then for name in $(CI_ECO); do step $$name; done; \

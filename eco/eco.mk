@@ -108,6 +108,16 @@ eco-frozen-check: $(ECO)/1_patch.odb
 	! python3 eco/frozen_except.py $(ECO)/reports/eco_patch.txt build/checks/eco2/bad_except.toml --check > build/checks/eco2/bad_except.txt 2>&1
 	grep "does not match" build/checks/eco2/bad_except.txt
 
+# the patched bench with one lane, which sign-off's runs at two lanes leave out: a symbol's length
+# against the reference model's schedule, and its output bit-exact
+.PHONY: eco-bench-one-lane
+eco-bench-one-lane: $(ECO)/src/ok
+	@mkdir -p build/checks/eco2
+	python3 tests/unit/top/files.py --design eco/design.json $(addprefix $(ECO)/src/tb/,cfr_tb_axi.sv cfr_tb_source.sv cfr_tb_sink.sv cfr_tb.sv) > build/checks/eco2/one_lane.f
+	$(SIMULATE) $(SIMULATE_THREADS) -f build/checks/eco2/one_lane.f --top cfr_tb -G LANES=1 +test=lanes > build/checks/eco2/one_lane.log 2>&1 || { tail -20 build/checks/eco2/one_lane.log; exit 1; }
+	grep "^FIGURE lanes" build/checks/eco2/one_lane.log
+	tail -1 build/checks/eco2/one_lane.log | grep -x "BENCH PASS"
+
 # router violations and slack of the ECO's repair stage, against the open items
 .PHONY: eco-route-check eco-early
 eco-route-check:
