@@ -54,7 +54,8 @@
       "build/eco/src/tb/cfr_tb.sv",
       "build/eco/src/tb/cfr_tb_axi.sv",
       "build/eco/src/tb/cfr_tb_source.sv",
-      "build/eco/src/tb/cfr_tb_sink.sv"
+      "build/eco/src/tb/cfr_tb_sink.sv",
+      "build/eco/src/tb/cfr_tb_repair.sv"
     ],
     "inc": [],
     "data": [
@@ -63,15 +64,15 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=backtoback",
-      "+test=idle",
+      "+test=backtoback,stray_clear",
+      "+test=idle,limited_hold",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=stalls +seed=1",
       "+test=swap",
       "+test=budget",
       "+test=saturation,residual",
-      "+test=secded",
+      "+test=secded,slot_framing",
       "+test=regs",
       "+test=limited"
     ],

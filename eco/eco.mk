@@ -113,8 +113,8 @@ eco-frozen-check: $(ECO)/1_patch.odb
 .PHONY: eco-bench-one-lane
 eco-bench-one-lane: $(ECO)/src/ok
 	@mkdir -p build/checks/eco2
-	python3 tests/unit/top/files.py --design eco/design.json $(addprefix $(ECO)/src/tb/,cfr_tb_axi.sv cfr_tb_source.sv cfr_tb_sink.sv cfr_tb.sv) > build/checks/eco2/one_lane.f
-	$(SIMULATE) $(SIMULATE_THREADS) -f build/checks/eco2/one_lane.f --top cfr_tb -G LANES=1 +test=lanes > build/checks/eco2/one_lane.log 2>&1 || { tail -20 build/checks/eco2/one_lane.log; exit 1; }
+	python3 tests/unit/top/files.py --design eco/design.json $(addprefix $(ECO)/src/tb/,cfr_tb_axi.sv cfr_tb_source.sv cfr_tb_sink.sv cfr_tb_repair.sv cfr_tb.sv) > build/checks/eco2/one_lane.f
+	$(SIMULATE) $(SIMULATE_THREADS) -f build/checks/eco2/one_lane.f --top cfr_tb +define+CFR_LANES=1 +test=lanes > build/checks/eco2/one_lane.log 2>&1 || { tail -20 build/checks/eco2/one_lane.log; exit 1; }
 	grep "^FIGURE lanes" build/checks/eco2/one_lane.log
 	tail -1 build/checks/eco2/one_lane.log | grep -x "BENCH PASS"
 
