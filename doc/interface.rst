@@ -167,8 +167,16 @@ the last beat. A symbol's first beat is accepted only while the enable bit
 is set, the core-reset bit is clear and the previous symbol's final pass
 has read its last grid word. The later beats are accepted whatever the
 enable bit, but the first iteration starts only while it is set
-(Registers). Within a symbol, ``grid_tready`` drops for a cycle whenever
-the target macros are busy with the lanes.
+(Registers).
+
+Within a symbol, ``grid_tready`` is low in every cycle in which the lanes
+hold the macro that the next tone is written to. The longest run of low
+cycles seen is 4 while the symbol's first iteration runs and 1 during the
+previous symbol's final pass. Offered one beat a cycle, the 2,304 beats of
+a symbol whose first iteration starts under them take about 4,500 cycles
+(4,526 from idle and 4,392 behind another symbol), because the iteration
+leaves the input about one beat in two cycles (release 1.2's bench, run
+022). A source that cannot wait must buffer for that rate.
 
 A ``grid_tlast`` on any beat but the 2,304th, or its absence on the
 2,304th, is a framing error. The symbol is discarded, the grid framing
