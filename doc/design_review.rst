@@ -443,3 +443,106 @@ release 1.1 on its layout (runs 020 and 021 of the runs table).
        copy of the gate for the new flops was tried and dropped: it loaded
        the gate's own clock net and read +8.0 ps in the flow.
      - Run 021: sign-off's hold slack at FF.
+
+Release 1.2 findings
+--------------------
+
+Faults of release 1.1 found by simulation and by reading its flow, and
+findings from building the ECO of release 1.2 (runs 022 and 023 of the
+runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 36
+     - Two lanes, symbol 0 with no tone limited and symbol 1 right behind
+       it with every tone limited, ``out_tready`` low for 40,000 cycles with
+       1 to 3 beats of symbol 0 left: after symbol 0, ``LIMITED_TONES``
+       read 0x01200120, symbol 1's counts. The plan had argued that the
+       budget unit's output holds until after the previous symbol's last
+       beat, but the next symbol can finish both iterations while that
+       beat waits in the output FIFO.
+     - serious
+     - The status unit queues each pair of counts in two entries from the
+       budget unit's toggle to ``symbol_done``. Assertions check that a
+       ``symbol_done`` always finds a pair and that no third pair arrives.
+     - ``limited_hold`` in ``+test=idle,limited_hold``; run 022.
+   * - 37
+     - ``clear_core_reset`` while ``core_reset`` was clear, with ``RESUME``
+       bit 1 set and the coefficient stream idle, made the loader discard
+       the next set, so the following symbol waited for ever; mid-set it
+       restarted the beat count and the set was dropped as a framing error.
+     - serious
+     - The status unit issues the pulse only while ``core_reset`` is set,
+       so no unit acts on it afterwards. Repairing the loader itself put
+       seven levels of new logic behind ``coef_tlast`` and missed setup by
+       162 ps after the ECO's repair.
+     - ``stray_clear`` in ``+test=backtoback,stray_clear``; run 022.
+   * - 38
+     - A grid beat 2,304 without ``grid_tlast`` taken in the first cycle of
+       a first-iteration slot's gap fired the feeds' assertion "lane queue
+       empty when the lane needed a sample": the schedule started the gap
+       on the loaded count, which the framing error then cleared before
+       the feeds tested it.
+     - minor
+     - The feeds start a slot's reads on a registered pulse of the
+       schedule's own decision (``slot_ready``); the abort at the next slot
+       start discards the slot as before.
+     - ``slot_framing`` in ``+test=secded,slot_framing``; run 022.
+   * - 39
+     - With one lane, ``SYMBOL_CYCLES`` read 46,205 against the plan's
+       45,249: ``ITER_SLOTS = 2 * N + 3`` gave an empty 35th slot.
+     - minor
+     - ``2 * N + LANES + 1``; the two-lane netlist does not change.
+     - ``lanes`` by ``make eco-bench-one-lane`` (45,209 cycles), in CI.
+   * - 40
+     - The frozen clock-tree script carried a loop that delayed the
+       coefficient gate by ``coef_gate_delay`` stages, a setting of 0,
+       under a comment that no longer held.
+     - minor
+     - The locked script and settings have neither; the rebuilt finished
+       DEF keeps run 019's MD5.
+     - Run 022.
+   * - 41
+     - The ECO's cone finder stopped on registers whose inferred clock gate
+       took a new enable.
+     - minor
+     - The new enable goes to the layout's gate of the same registers, and
+       the finder refuses gates whose registers differ.
+     - Run 022: the equivalence proof of the ECO netlist and sign-off's
+       equiv (run 023).
+   * - 42
+     - New clock gates and flops on a leaf net of the status unit delayed
+       the gate of ``symbol_count`` behind it, and the flow read +1.2 ps of
+       hold on a scan path of release 1.0 that repair held.
+     - minor
+     - Repair frees the data and scan nets of flops one clock gate below
+       a clock net that took new sinks.
+     - Run 022: hold +10.0 ps in the flow; sign-off's hold in run 023.
+   * - 43
+     - With the new tests in ``cfr_tb`` the bench top was no longer folded
+       into Verilator's root, and its long process compiled at ``-O1`` for
+       over 40 minutes, which sign-off's bench, coverage and mutant checks
+       would each repeat.
+     - minor
+     - The four tests sit in a module of their own, ``cfr_tb_repair``, and
+       call ``cfr_tb``'s tasks.
+     - Run 022: sign-off's bench check in 398 s with the build.
+   * - 44
+     - Where an error sum, the cumulative error or the grid update
+       saturates, the budget test works on the saturated error, so a grid
+       near full scale can put a user's error on the grid that goes out
+       over the budget while the output stays bit-exact with the model.
+       The README and the plan promised every user's error within the
+       budget.
+     - minor
+     - The plan's Budget check section states that the test bounds the
+       error wherever no error sum, cumulative error or grid update
+       saturates, and the README and plan qualify their first paragraphs.
+     - None: a document change.

@@ -7,37 +7,44 @@ chip around it needs to place, power and time it. Figures come from the
 layout of run 014 (runs table), released as 1.0 and signed off whole by
 run 019 (release notes); its outline is frozen with the RTL.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is release 1.0's layout with a functional ECO (run 021). It
-adds the read-only register ``LIMITED_TONES`` at 0x05C (Llanquihue-CFR
-interface, Registers), which software reads over the register port. Nothing
-else changes at the ports: the outline, the pins, the supply straps, the
-bump array and the port budgets are those of release 1.0, which sign-off's
-frozen check holds against release 1.0's finished database (ports, pins,
-pin order, outline and placement). Every figure of this document is release
-1.0's unless this section gives another.
+Release 1.2 is release 1.0's layout with one functional ECO (runs 022 and
+023). It adds the read-only register ``LIMITED_TONES`` at 0x05C
+(Llanquihue-CFR interface, Registers), which software reads over the
+register port, and repairs four faults of release 1.0's RTL that the
+interface description now states as rules: ``clear_core_reset`` has no
+effect while ``core_reset`` is clear, ``LIMITED_TONES`` holds the counts of
+the last completed symbol under any output backpressure, a grid framing
+error is handled as specified in every cycle of a slot, and the one-lane
+configuration has 34 slots an iteration. Nothing else changes at the
+ports: the outline, the pins, the supply straps, the bump array and the
+port budgets are those of release 1.0, which sign-off's frozen check holds
+against release 1.0's finished database (ports, pins, pin order, outline
+and placement). Every figure of this document is release 1.0's unless this
+section gives another.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.1
+     - release 1.2
    * - LEF abstract
-     - ``views/eco1/cfr.lef``, the same file as release 1.0's
+     - ``views/eco2/cfr.lef``, the same file as release 1.0's
    * - Liberty, SS and FF
-     - ``views/eco1/cfr_SS_nldm.lib``, ``views/eco1/cfr_FF_nldm.lib``,
+     - ``views/eco2/cfr_SS_nldm.lib``, ``views/eco2/cfr_FF_nldm.lib``,
        written from the ECO layout as for release 1.0; the ports and their
        arcs are the same, with figures from the ECO's extraction
    * - GDS, netlist, SPEF and SDC
      - ``build/eco/cfr.gds`` and ``build/eco/views/`` (``make eco-gds
        eco-views``)
    * - scan chains
-     - chain 10 holds 1,243 flops (37 of the budget unit's new flops,
-       then an inverter that keeps the chain's polarity) and chain 23
-       holds 1,225 (18 of the status unit's), 29,007 flops in all; the
-       listing is ``build/eco/reports/scan_chains.txt``
+     - chain 10 holds 1,244 flops (38 of the budget unit's new flops) and
+       chain 23 holds 1,265 (one of the sequencer's and 57 of the status
+       unit's new flops, each group followed by an inverter that keeps the
+       chain's polarity), 29,048 flops in all; the listing is
+       ``build/eco/reports/scan_chains.txt``
 
 Outline and orientation
 -----------------------
