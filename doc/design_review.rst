@@ -546,3 +546,15 @@ runs table).
        error wherever no error sum, cumulative error or grid update
        saturates, and the README and plan qualify their first paragraphs.
      - None: a document change.
+   * - 45
+     - A review of the plan's section Release 1.2 ECO found its four claims
+       to hold, but the interface said that a symbol aborted by a reset of
+       ``clk`` leaves ``LIMITED_TONES`` unchanged, while its Reset
+       behaviour section, the plan and the RTL clear the register to 0.
+     - minor
+     - The sentence names only a symbol discarded after a framing error.
+       No bench run offers a third symbol behind held output beats, so the
+       queue's two-entry bound rests on the plan's argument and the status
+       unit's assertions (release notes).
+     - ``reset_core`` and ``limited`` read ``LIMITED_TONES`` as 0 after
+       ``rst_n``.

@@ -369,8 +369,7 @@ budget limits the clipping that ``CLIP_LEVEL`` and ``RESIDUAL_GAIN`` ask
 for. Both fields are loaded in the same ``clk`` cycle as ``SYMBOL_COUNT``
 is incremented, one cycle after ``SYMBOL_CYCLES`` takes the new length,
 when the symbol's last output beat has moved. A symbol that is discarded
-after a framing error or aborted by a reset of ``clk`` leaves the register
-unchanged. A read during a symbol returns the counts of the symbol before
+after a framing error leaves the register unchanged. A read during a symbol returns the counts of the symbol before
 it, and both fields of one read always belong to the same symbol. To pair
 the counts with a symbol, software reads ``SYMBOL_COUNT`` before and after
 ``LIMITED_TONES`` and repeats the read if the two differ. The register
