@@ -264,7 +264,8 @@ OKAY.
      - WO
      - 
      - 0 ``clear_core_reset``, 1 ``clear_status``, 2 ``inject``; writing 1
-       to a bit issues that command, reads return 0
+       to a bit issues that command, reads return 0; ``clear_core_reset``
+       has no effect while ``core_reset`` is clear
    * - 0x00C
      - ``RESUME``
      - RW
@@ -352,7 +353,7 @@ OKAY.
 
 ``STATUS`` bits 0 and 5 to 8 are sticky in the ``clk`` domain.
 ``core_reset`` is set by a reset of ``clk`` and cleared only by
-``clear_core_reset``, which has no effect while ``core_reset`` is clear. Bits 5 to 8 are cleared by ``clear_status``, which
+``clear_core_reset``. Bits 5 to 8 are cleared by ``clear_status``, which
 also clears the four event counters (``SEC_COUNT`` to ``COEF_DISCARD``) but
 not ``SYMBOL_CYCLES``, ``SYMBOL_COUNT`` or ``LIMITED_TONES``. ``symbol_done`` is set when a symbol's last
 output beat moves. ``busy`` is high from a symbol's first grid beat to its
