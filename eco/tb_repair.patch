@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 00:33:04.714047313 +0000
-+++ b/tb/README.rst	2026-12-25 00:33:04.720463086 +0000
+--- a/tb/README.rst	2026-12-25 01:43:30.459058695 +0000
++++ b/tb/README.rst	2026-12-25 01:43:30.475973437 +0000
 @@ -14,7 +14,7 @@
     * - module
       - function
@@ -200,7 +200,31 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Mutants
  -------
  
-@@ -560,6 +665,20 @@
+@@ -531,6 +636,23 @@
+        description of the mutant, not from the RTL, and was not proved,
+        because sign-off does not try survivors on a design of this size.
+ 
++Sign-off's default draw on the bench and RTL of release 1.2 (``cfr-eco2``)
++passes with 26 of the 30 over all modules and 18 of the 20 in control
++logic (run 022). Five of its six survivors are the kept survivors of
++release 1.0 named above for release 1.1, and release 1.1's
++``limited_first`` mutant is not drawn. The sixth is in logic that the ECO
++did not change.
++
++.. list-table::
++   :header-rows: 1
++
++   * - mutant
++     - why no port shows it
++   * - ``u_seq.g_lane[0].u_feed.p3_group``: its next value read as 0
++     - With two lanes the group of lane 0's reads is the constant 0
++       (``LANE == 1`` is false), so the register holds 0 with or without
++       the mutant.
++
+ Checks seen to fail
+ -------------------
+ 
+@@ -560,6 +682,20 @@
  LIMITED_TONES 010700d5, expected 010700d6``). A run that chains an unknown
  test (``+test=saturation,bogus``) fails before it starts.
  
@@ -221,7 +245,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Running one
  -----------
  
-@@ -575,5 +694,8 @@
+@@ -575,5 +711,8 @@
         -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
     build/tb/obj/cfr_tb +test=swap +period_ns=0.678168
  
@@ -231,8 +255,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The team's own simulator takes the same files (tools/README.rst).
  ``+cases=DIR`` reads the vectors from another folder of the same layout.
 diff -ruN a/tb/cfr_tb.sv b/tb/cfr_tb.sv
---- a/tb/cfr_tb.sv	2026-12-25 00:33:04.714158942 +0000
-+++ b/tb/cfr_tb.sv	2026-12-25 00:33:04.719517763 +0000
+--- a/tb/cfr_tb.sv	2026-12-25 01:43:30.461410275 +0000
++++ b/tb/cfr_tb.sv	2026-12-25 01:43:30.470522164 +0000
 @@ -1,7 +1,18 @@
  `timescale 1ns/1ps
  
@@ -374,7 +398,7 @@ diff -ruN a/tb/cfr_tb.sv b/tb/cfr_tb.sv
      fork
 diff -ruN a/tb/cfr_tb_repair.sv b/tb/cfr_tb_repair.sv
 --- a/tb/cfr_tb_repair.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/cfr_tb_repair.sv	2026-12-25 00:33:04.720340155 +0000
++++ b/tb/cfr_tb_repair.sv	2026-12-25 01:43:30.475868941 +0000
 @@ -0,0 +1,206 @@
 +`timescale 1ns/1ps
 +
@@ -583,8 +607,8 @@ diff -ruN a/tb/cfr_tb_repair.sv b/tb/cfr_tb_repair.sv
 +  endtask
 +endmodule
 diff -ruN a/tb/cfr_tb_sink.sv b/tb/cfr_tb_sink.sv
---- a/tb/cfr_tb_sink.sv	2026-12-25 00:33:04.714246447 +0000
-+++ b/tb/cfr_tb_sink.sv	2026-12-25 00:33:04.720131904 +0000
+--- a/tb/cfr_tb_sink.sv	2026-12-25 01:43:30.461875658 +0000
++++ b/tb/cfr_tb_sink.sv	2026-12-25 01:43:30.474401389 +0000
 @@ -100,6 +100,7 @@
      held_cycles = 0;
      stall = 0;
