@@ -188,9 +188,15 @@ beats offered one a cycle took 4,526 cycles from idle (4,308 of them in the
 first iteration, 2,150 with ``grid_tready`` low) and 4,392 behind another
 symbol.
 
-Not done
---------
+Sign-off ``--only coverage,mutants`` on the patched RTL and bench passed:
+99.9% of lines and 98.3% of branches, 26 of 30 mutants caught over all
+modules and 18 of 20 in control logic. The six survivors are those that
+the bench notes keep (the five of release 1.0 and lane 0's ``p3_group``,
+a constant with two lanes)::
 
-- Two rebuilds into separate folders were not compared for this ECO. Run
-  023 rebuilds it from a clean checkout and compares the DEF.
-- Coverage and mutants ran only in run 023.
+    PASS  coverage     3 of 3 items passed, 967 s
+    PASS  mutants      2 of 2 items passed, 1724 s
+            note: survivor 109 (control): ... cfr_seq_feed.v:140: the value after 'if (advance) begin' stuck at 0, in the logic of u_seq.g_lane[0].u_feed.p3_group
+
+Run 023 rebuilt this ECO from a clean checkout to the same finished DEF
+(MD5 ccf85def...), so two builds in separate folders agree.
