@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the ``cfr`` hard macro is release 1.0's layout with one
+functional ECO, which adds the read-only register ``LIMITED_TONES`` at
+0x05C and repairs four faults of the frozen RTL (plan, Release 1.2 ECO). It
+is commit 55aa152, whose sign-off is run 023: ``make signoff RECORD=1``
+from a clean checkout of commit 258a929 with an empty build folder, pulled
+to 55aa152 after the first start stopped on equiv (run 023). That run
+rebuilt release 1.0's layout from its frozen RTL (the same finished DEF as
+run 019), took the ECO to the GDS (the same ECO DEF as run 022), built its
+views and started the whole ``signoff run signoff/cfr_eco2.toml -j 3
+--record``. It had not ended when these notes were written: rebuilt, lock,
+size, structure, design, frozen, placement, crossings, bench and lvs had
+passed, and equiv stood open on its tool row. Release 1.2 is therefore not
+signed off.
+
+The run wrote the configuration's first figures into the record, since
+``cfr-eco2`` is a new configuration and sign-off takes no record in a
+release run. A release run of ``cfr-eco2`` against that record was not
+made. Release 1.1 is commit 2ded069 (run 021), and release 1.0's
+configuration (``signoff/cfr.toml``) stays as it was signed off and runs by
+``make signoff-1.0``.
+
+Contents of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+     - state at 1.2
+   * - RTL
+     - ``rtl/`` (frozen, release 1.0) with ``eco/rtl.patch`` and
+       ``eco/rtl_repair.patch``, built as ``build/eco/src/rtl``
+     - ``LIMITED_TONES`` queued per symbol in the status unit,
+       ``clear_core_reset`` only while ``core_reset`` is set, the feeds'
+       slot reads started by the schedule, 34 slots an iteration with one
+       lane (plan, Release 1.2 ECO)
+   * - testbench and model
+     - ``tb/`` (frozen) with ``eco/tb.patch`` and ``eco/tb_repair.patch``;
+       ``model/``
+     - twelve runs, three of them extended by ``limited_hold``,
+       ``stray_clear`` and ``slot_framing``, bit-exact against the model;
+       ``make eco-bench-one-lane`` runs ``lanes`` with one lane
+   * - ECO flow
+     - ``eco/``, ``tools/eco/``, ``Makefile`` (``make eco-finish``,
+       ``eco-gds``, ``eco-views``)
+     - cones from the patched netlist, changed clock gate enables included,
+       built on release 1.0's finished database, no start cell moved
+   * - layout
+     - ``build/eco/13_finish.def``, ``build/eco/cfr.gds``
+     - the outline, pins and supply straps of release 1.0 (frozen check)
+   * - committed views
+     - ``views/eco2/cfr.lef``, ``views/eco2/cfr_SS_nldm.lib``,
+       ``views/eco2/cfr_FF_nldm.lib``
+     - equal to the views that run 023 built (sign-off's rebuilt check);
+       the LEF is release 1.0's
+   * - built views
+     - ``build/eco/views/``
+     - held to the layout by ``make eco-views-check``, which ``make
+       signoff`` runs after the sign-off
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From run 022 (the flow's own timing on extracted wires, and the ECO's
+reports): setup +9.4 ps at SS and hold +10.0 ps at FF; 652 cells brought
+in, 163 swept and 138 hold buffers added, none of the start moved; 67.3%
+utilization; 29,048 scan flops in 24 chains. From sign-off ``--only``
+runs in run 022: the twelve bench runs pass, 99.9% of lines and 98.3% of
+branches, 26 of 30 mutants and 18 of 20 in control logic.
+
+What the sign-off of release 1.2 leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything that the sign-offs of releases 1.0 and 1.1 leave out (below)
+holds for release 1.2 too, the release run of release 1.1 included. In
+addition:
+
+- Run 023 was made with ``--record`` and not with ``--release``, and had
+  not ended.
+- Sign-off's equiv check leaves ``u_budget.user[3].u_user.low_carry[1]``
+  (and ``[3]`` against other syntheses) undecided at its solver's limit of
+  50,000 conflicts, between a resynthesized netlist and release 1.0's
+  unchanged budget logic. Release 1.1's own resynthesized netlist leaves
+  the same registers undecided against release 1.0's layout today, though
+  run 021 passed the check. The row stands in ``signoff/pending`` with the
+  reason "tool:", and the ECO's equivalence proof in eqcheck (``make
+  eco-equivalence``, in CI) stands in for it.
+- The ``lanes`` test with one lane runs in the project's simulator
+  (``make eco-bench-one-lane``), outside sign-off, which builds only the
+  two-lane design.
+- ``slot_framing`` places its beat from two latencies of the design (3
+  cycles from antenna 0's last beat to slot 0, 2 from there to the second
+  set's first beat) and stops when they disagree, so an equal change of
+  both would move the beat without a failure.
+- The two-entry bound of the ``LIMITED_TONES`` queue is argued in the plan
+  and checked by the status unit's assertions in the bench's runs, not
+  proved. No run offers a third symbol while the held beats of the first
+  wait at the output (design review, row 45).
+
 Release 1.1
 -----------
 
