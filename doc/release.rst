@@ -5,18 +5,20 @@ Release 1.2
 -----------
 
 Release 1.2 of the ``cfr`` hard macro is release 1.0's layout with one
-functional ECO, which adds the read-only register ``LIMITED_TONES`` at
-0x05C and repairs four faults of the frozen RTL (plan, Release 1.2 ECO). It
-is commit 55aa152, whose sign-off is run 023: ``make signoff RECORD=1``
-from a clean checkout of commit 258a929 with an empty build folder, pulled
-to 55aa152 after the first start stopped on equiv (run 023). That run
-rebuilt release 1.0's layout from its frozen RTL (the same finished DEF as
-run 019), took the ECO to the GDS (the same ECO DEF as run 022), built its
-views and started the whole ``signoff run signoff/cfr_eco2.toml -j 3
---record``. It had not ended when these notes were written: rebuilt, lock,
-size, structure, design, frozen, placement, crossings, bench and lvs had
-passed, and equiv stood open on its tool row. Release 1.2 is therefore not
-signed off.
+functional ECO, which adds the read-only register ``LIMITED_TONES`` at 0x05C
+and repairs four faults of the frozen RTL (plan, Release 1.2 ECO). It is
+commit 55aa152, whose sign-off is run 023: ``make signoff RECORD=1`` from a
+clean checkout of commit 258a929 with an empty build folder, pulled to
+55aa152 after the first start stopped on equiv (run 023). That run rebuilt
+release 1.0's layout from its frozen RTL (the same finished DEF as run 019),
+took the ECO to the GDS (the same ECO DEF as run 022), built its views and
+started the whole ``signoff run signoff/cfr_eco2.toml -j 3 --record``. It
+had not ended when these notes were written: rebuilt, lock, size, structure,
+design, frozen, placement, crossings, bench, lvs, power, coverage, grid,
+rtl, electrical, parasitics, slack and corners had passed, and equiv stood
+open on its tool row. Mutants, gatesim, drc, ir, clocks, routing, antenna,
+macros, the constraint checks, goals and record had not reported. Release
+1.2 is therefore not signed off.
 
 The run wrote the configuration's first figures into the record, since
 ``cfr-eco2`` is a new configuration and sign-off takes no record in a

@@ -58,7 +58,7 @@ layout.
 Second start
 ------------
 
-At the time of this record the second start had run 2 h 40 min::
+At the time of this record the second start had run 3 h 25 min::
 
     PASS  rebuilt      3 of 3 items passed, 2 s
     PASS  lock         2 of 2 items passed, 3 s
@@ -71,15 +71,26 @@ At the time of this record the second start had run 2 h 40 min::
     PASS  crossings    4 of 4 items passed, 7472 s
     PASS  bench        16 of 16 items passed, 7541 s
     PASS  lvs          7 of 7 items passed, 7989 s
+    PASS  power        4 of 4 items passed, 9988 s
+    PASS  coverage     3 of 3 items passed, 10079 s
+    PASS  grid         7 of 7 items passed, 10638 s
+    PASS  rtl          7 of 7 items passed, 10828 s
+            note: not a full proof: 42 of 88869 compare points rest on 20000 random cycles (u_budget.user[0].u_user.excess[17], ...)
+    PASS  electrical   13 of 13 items passed, 10943 s
+    PASS  parasitics   3 of 3 items passed, 10947 s
+    PASS  slack        42 of 42 items passed, 10972 s
+    PASS  corners      11 of 11 items passed, 10981 s
 
-The gate-level bench runs took several minutes each, since the new tests
-add up to 75,000 cycles to three runs.
+Gatesim was then running each bench run four times on the final netlist
+(all ones and three random starts), several minutes a run at gate level,
+since the new tests add up to 75,000 cycles to three runs, and drc had
+drawn 20 of its 185 windows. The session ended before the run could.
 
 Not run or not shown
 --------------------
 
-- The end of the second start: slack, clocks, power, drc, mutants, gatesim
-  and the other checks, the verdict and the record, then the project's
+- The end of the second start: mutants, gatesim, drc, ir, clocks, routing,
+  antenna, macros, sdc, constrained, exceptions, levels, goals, faults, the verdict and the record, then the project's
   checks of the ECO layout (``eco-checks``, ``eco-clock-check``,
   ``eco-views-check``).
 - A ``--release`` run of ``cfr-eco2``.

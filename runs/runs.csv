@@ -21,4 +21,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020,eco1,release 1.0 with eco/rtl.patch,routed (ECO),10.5,0.0,10.0,15,0,56927,"functional ECO 1 (LIMITED_TONES) on run 019's finished database: 55 new and 18 changed registers, 464 cells brought in, 138 swept, 79 added by repair, none of the start moved or resized; flow timing on extracted wires after repair; incremental global route left 15 gcell edges over the adjusted capacity, all with free tracks, and detailed routing no violation; first tries failed on scan_en loads (-154 ps), 3,335 hold buffers on start paths and loads on inverted copies (sign-off equiv 73 registers, workload STATUS read 0); sign-off --only then passed frozen, equiv, rtl, slack, electrical and lvs but failed clock slew at the new gates (118 ps at TT against 60) and read hold +8.75 ps on a start path under a shared gate; new gates are ICGx3 SLVT and repair pads the start flops under loaded clock nets"
 021,release-1.1,release 1.0 with eco/rtl.patch,routed (ECO),16.9,0.0,9.0,15,0,56927,"make signoff RECORD=1 from a clean checkout of 2ded069: release 1.0's layout rebuilt equal to run 019, ECO equal to run 020's; SIGNOFF PASS for cfr-eco1, 30 checks passed (record N/A as written); frozen: 543 cells added, 138 removed, 0 moved or resized, 1,235 nets rerouted; project checks eco-checks and eco-clock-check passed, eco-views-check failed when the disk filled and passed on a second call"
 022,eco2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),9.4,0.0,10.0,25,0,,"release 1.2 ECO (LIMITED_TONES and four RTL repairs) on release 1.0's finished database, rebuilt with the locked clock-tree script to run 019's DEF MD5: 96 new and 51 changed registers, 652 cells brought in, 163 swept, 138 hold buffers; flow timing on extracted wires after repair; a first try that repaired the coefficient loader missed setup by 162.4 ps behind coef_tlast, a second read hold +1.2 ps on a scan path under a loaded status leaf; incremental global route left 25 gcell edges over the adjusted capacity, all with free tracks, detailed routing no violation; ECO DEF MD5 ccf85def"
-023,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),,,,25,0,,"make signoff RECORD=1 from a clean checkout of 258a929: release 1.0's layout rebuilt equal to run 019 and the ECO equal to run 022's; the first sign-off stopped on equiv (u_budget.user[3].u_user.low_carry[1] undecided at ABC's conflict limit, as for three other resynthesized references), the tool row entered at 55aa152 and the sign-off started again; the second start had passed 10 checks with equiv open and had not ended when recorded"
+023,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),,,,25,0,,"make signoff RECORD=1 from a clean checkout of 258a929: release 1.0's layout rebuilt equal to run 019 and the ECO equal to run 022's; the first sign-off stopped on equiv (u_budget.user[3].u_user.low_carry[1] undecided at ABC's conflict limit, as for three other resynthesized references), the tool row entered at 55aa152 and the sign-off started again; the second start had passed 18 checks (slack, power, rtl and lvs among them) with equiv open and had not ended after 3 h 25 min; release 1.2 not signed off"
