@@ -1,12 +1,13 @@
 #!/bin/bash
-# usage: tools/eqcheck.sh BUILD [NETLIST]
-# Proves the placed netlist (BUILD/8_place.v, or NETLIST) equal to the RTL that synthesis read, with scan held off.
+# usage: tools/eqcheck.sh BUILD [NETLIST [WORK]]
+# Proves the placed netlist (BUILD/8_place.v, or NETLIST) equal to the RTL that synthesis read (BUILD/synth/files.f),
+# with scan held off, in WORK (BUILD/equivalence unless given).
 set -euo pipefail
 root=$(pwd)
 # eqcheck refuses paths through a link and inputs in its own folder
 build=$(realpath "$1")
 netlist=$(realpath "${2:-$1/8_place.v}")
-work=$build/equivalence
+work=$(realpath -m "${3:-$build/equivalence}")
 rm -rf "$work"
 mkdir -p "$work/in"
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
