@@ -179,12 +179,12 @@ reset-check:
 # CI: the model and the budget edge search, the reset check, the flow at full size through detailed routing
 # and the ECO stage, the router and slack check against the open items, the early sign-off and the equivalence
 # proof of the routed netlist, the floorplan check, and the finished layout's views with their check; then
-# the functional ECO on that layout with its router and slack check, early sign-off, equivalence proof against
-# the patched RTL and frozen except list. Sign-off's checks of the RTL and the benches run beside the flow,
+# the functional ECO on that layout with its router and slack check, early sign-off, the equivalence proofs of
+# its repaired netlist and of its ECO netlist against the patched RTL, and the frozen except list. Sign-off's checks of the RTL and the benches run beside the flow,
 # into build/signoff-ci.log. Every step runs after a failure too, but those that read a layout only after the
 # flow that builds it finished.
 CI_ROUTED = route-check route-check-bad early-routed equivalence-routed check finish views-check
-CI_ECO = eco-route-check eco-early eco-equivalence eco-frozen-check
+CI_ECO = eco-route-check eco-early eco-equivalence eco-netlist-equivalence eco-frozen-check
 ci:
 	@passed=""; failed=""; \
 	step() { echo "== make $$*"; if $(MAKE) --no-print-directory "$$@"; then passed="$$passed $$1"; else failed="$$failed $$1"; return 1; fi; }; \
@@ -239,7 +239,7 @@ endef
 signoff:
 	@echo "commit $$(git describe --always --dirty)"
 	$(MAKE) gds
-	$(MAKE) eco-gds eco-views eco-frozen-check
+	$(MAKE) eco-gds eco-views eco-netlist eco-frozen-check
 	$(call signoff_run,$(ECO_CONFIG),cfr_eco2,eco-checks eco-clock-check eco-views-check)
 
 # release 1.0 alone, as it was signed off, with its own checks

@@ -46,6 +46,21 @@ $(ECO)/patch.txt: $(ECO)/patch.sha
 	python3 eco/cones.py $(BUILD)/synth/cfr.v $(ECO)/synth/cfr.v $(ECO_LIB) $@ > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; exit 1; }
 	@head -1 $(ECO)/cones.log
 
+# the ECO netlist, sign-off's synthesized reference for the ECO layout: release 1.0's synthesized netlist
+# with the same patch that the ECO puts into release 1.0's layout
+$(ECO)/netlist.sha: $(BUILD)/synth/cfr.v $(ECO)/patch.txt eco/netlist.py FORCE
+	$(hash)
+$(ECO)/netlist/cfr.v: $(ECO)/netlist.sha
+	@mkdir -p $(@D)
+	python3 eco/netlist.py $(BUILD)/synth/cfr.v $(ECO)/patch.txt $@ > $(ECO)/netlist/netlist.log 2>&1 || { tail -20 $(ECO)/netlist/netlist.log; exit 1; }
+	@cat $(ECO)/netlist/netlist.log
+.PHONY: eco-netlist eco-netlist-equivalence
+eco-netlist: $(ECO)/netlist/cfr.v
+
+# the ECO netlist against the patched RTL
+eco-netlist-equivalence: $(ECO)/netlist/cfr.v $(ECO)/synth/cfr.v
+	$(PROVE) $(ECO) $(ECO)/netlist/cfr.v $(ECO)/netlist/equivalence
+
 # ECO stages on release 1.0's finished layout, each from the one before
 define eco_stage
 $(ECO)/$(1).sha: $(2) flow/settings.tcl eco/$(3).tcl $(FLOW_SDC) $(wildcard tools/eco/*.tcl) FORCE

@@ -4,7 +4,7 @@ design = "eco/design.json"
 patience = 2
 
 [files]
-synth = "build/eco/synth/cfr.v"
+synth = "build/eco/netlist/cfr.v"
 def = "build/eco/13_finish.def"
 gds = "build/eco/cfr.gds"
 
