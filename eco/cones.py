@@ -388,8 +388,12 @@ with open(patch_file, "w") as patch:
                     peers = [load for load, load_pin in new.loads[net] if load not in new_cells]
                 if not peers:
                     sys.exit(f"{name}: no cell of the layout shares its clock {net}")
+                # a kept cell of the same unit and kind: the tree's leaf nets, sized for flops within the clock
+                # slew limit, serve flops, and its upper nets serve clock gates (three flops on a gate's net
+                # read 75 ps at TT, against 60)
                 module = name.rsplit(".", 1)[0]
-                peers.sort(key=lambda load: (not load.startswith(module), not new.instances[load][0].startswith("ICG"), load))
+                gate = master.startswith("ICG")
+                peers.sort(key=lambda load: (not load.startswith(module), new.instances[load][0].startswith("ICG") != gate, load))
                 patch.write(f"clock {cell_name} {pin} {peers[0]} CLK\n")
                 continue
             if net.startswith("1'"):
