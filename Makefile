@@ -215,9 +215,9 @@ ci-placed:
 # one whole sign-off run of a configuration, then the project's own checks of its routed layout. A plain
 # run compares its figures with runs/signoff.csv; RECORD=1 writes them there instead, to be committed after
 # a change that moves them (sign-off takes no record in a release run); RELEASE=1 adds the release bars,
-# under which nothing may be open. Three threads suit the machine: a whole run holds about 14 GB, and two
-# threads took over 5 h in run 017.
-SIGNOFF_THREADS = 3
+# under which nothing may be open. Six threads suit the 15-core machine: a whole run of the ECO
+# configuration held at most 35 GB of 47 in run 024, and three threads leave it past 5 h.
+SIGNOFF_THREADS = 6
 SIGNOFF_RECORD = $(if $(filter 1,$(RECORD)), --record)
 SIGNOFF_RELEASE = $(if $(filter 1,$(RELEASE)), --release)
 define signoff_run
