@@ -558,3 +558,16 @@ runs table).
        unit's assertions (release notes).
      - ``reset_core`` and ``limited`` read ``LIMITED_TONES`` as 0 after
        ``rst_n``.
+   * - 46
+     - Sign-off's equiv check left ``u_budget.user[3].u_user.low_carry[1]``
+       undecided at its solver's limit between the resynthesized netlist
+       and the ECO layout, whose budget logic is release 1.0's. Any
+       resynthesis of a changed RTL rebuilds that carry-save logic in
+       another structure.
+     - minor
+     - The ECO configuration's synthesized reference is the ECO netlist:
+       release 1.0's synthesized netlist with the ECO's own patch (plan,
+       Release 1.2 ECO).
+     - ``make eco-netlist-equivalence`` (in CI) proves the ECO netlist
+       equal to the patched RTL; sign-off's equiv then proved all 29,058
+       next states against the layout (run 024).

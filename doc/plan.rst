@@ -1021,6 +1021,17 @@ through five stages of its own in ``build/eco``:
 The GDS, the views and the project's checks are then built from
 ``build/eco/13_finish`` as for release 1.0.
 
+Sign-off compares the ECO's final netlist with an ECO netlist
+(``eco/netlist.py``, ``build/eco/netlist/cfr.v``): release 1.0's
+synthesized netlist with the same patch, its new cells and nets, boundary
+nets joined to the old nets that they name, clock pins to their peers'
+clock nets, reconnected pins moved and the logic that they leave unread
+swept. Outside the cones it is release 1.0's netlist, whose structure the
+layout keeps, and it is proved equal to the patched RTL (``make
+eco-netlist-equivalence``). A resynthesized netlist builds the budget
+unit's carry-save logic afresh in another structure, which sign-off's
+solver could not decide against the unchanged layout (run 023).
+
 The ECO's own targets are goals of its sign-off configuration on the
 frozen check's figures. No start cell may move (``cells_moved`` at most 0).
 The patch brings in 652 cells (650 from the cones and two scan inverters),
