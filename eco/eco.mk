@@ -98,8 +98,11 @@ eco-views-check: $(ECO)/13_finish.odb
 	$(ECO_MAKE) views-check
 eco-checks: $(ECO)/13_finish.odb
 	$(ECO_MAKE) checks STAGE=13_finish
+# the clock check's script is called here and not through clock-check-routed, whose prerequisite would
+# take the flow's stage rules into the ECO's folder and rebuild release 1.0 there from synthesis on
 eco-clock-check: $(ECO)/13_finish.odb
-	$(ECO_MAKE) clock-check-routed CLOCK_BAD=build/checks/eco2_clock_bad
+	$(ECO_MAKE) clock-check-bad CLOCK_BAD=build/checks/eco2_clock_bad
+	python3 scripts/clock_tree.py --build $(ECO) --stage 13_finish --parasitics extracted --layout "$(LAYOUT)"
 
 # picture of the ECO layout, the patch's cells marked
 $(ECO)/reports/eco.png: $(ECO)/13_finish.odb eco/picture.tcl eco/overlay.py
