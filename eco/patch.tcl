@@ -93,6 +93,44 @@ foreach line $lines {
   dict set touched [$net getName] $net
 }
 
+# new clock gates that would crowd a leaf net of the tree, more of them than half its kept loads, take a
+# clock buffer of their own on the leaf buffer's input net, so that they start with the gates beside them
+# (nine new status gates on a leaf buffer sized for three put their flops 30 ps behind the latest sink
+# of the tree, 73.7 ps of skew at SS against 60)
+set gate_nets [dict create]
+dict for {name inst} $created {
+  if {[string match ICG* [[$inst getMaster] getName]]} { dict lappend gate_nets [[[$inst findITerm CLK] getNet] getName] $inst }
+}
+set clock_buffer_count 0
+dict for {net_name gates} $gate_nets {
+  set net [$block findNet $net_name]
+  set kept 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![dict exists $created [plain [[$iterm getInst] getName]]]} {
+      incr kept
+    }
+  }
+  if {2 * [llength $gates] <= $kept || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set parent [[$driver findITerm A] getNet]
+  set name eco_clock_buffer_$clock_buffer_count
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] $name]
+  set own [odb::dbNet_create $block eco_clock_$clock_buffer_count]
+  $own setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $own
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $own
+  }
+  dict set created $name $buffer
+  foreach touched_net [list $net $parent $own] { dict set touched [$touched_net getName] $touched_net }
+  puts "eco: [llength $gates] new clock gates from [plain $net_name] ($kept kept loads) to $name on [plain [$parent getName]]"
+  incr clock_buffer_count
+}
+
 # changed registers take their new data; the nets they leave are swept when nothing reads them
 set left {}
 foreach line $lines {
