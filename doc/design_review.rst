@@ -448,7 +448,7 @@ Release 1.2 findings
 --------------------
 
 Faults of release 1.1 found by simulation and by reading its flow, and
-findings from building the ECO of release 1.2 (runs 022 and 023 of the
+findings from building the ECO of release 1.2 (runs 022 to 026 of the
 runs table).
 
 .. list-table::
@@ -571,3 +571,32 @@ runs table).
      - ``make eco-netlist-equivalence`` (in CI) proves the ECO netlist
        equal to the patched RTL; sign-off's equiv then proved all 29,058
        next states against the layout (run 024).
+   * - 47
+     - Three new ungated status flops read 75.4 ps of clock slew at TT
+       against 60 in sign-off's clocks check: the ECO had hung them on the
+       clock net of a clock gate, an upper net of the tree.
+     - minor
+     - A new flop's clock pin joins the leaf net of a kept flop of its
+       unit, and a new gate the net of a kept gate (plan, Release 1.2
+       ECO).
+     - Run 025: sign-off's clocks check, 29.3 ps at TT.
+   * - 48
+     - Nine new status clock gates on one leaf buffer, sized by the tree for
+       the unit's three gates, put their flops 30 ps behind the latest sink:
+       clock skew 73.7 ps at SS against 60 in the project's clock check,
+       which sign-off's clocks check does not measure.
+     - major
+     - New gates that would be more than half a leaf net's kept loads take a
+       clock buffer of their own on that leaf buffer's input net (plan,
+       Release 1.2 ECO).
+     - ``make eco-clock-check``: 49.4 ps at SS on the ECO layout of run
+       026.
+   * - 49
+     - ``make eco-clock-check`` ran the flow's clock check rule in the ECO's
+       folder, whose prerequisite took the flow's stage rules there: it
+       synthesized the frozen RTL into ``build/eco`` and began to rebuild
+       release 1.0's layout over the ECO's.
+     - major
+     - The ECO target calls the clock check's script on ``build/eco``
+       itself, after the failing copy with a moved leaf buffer.
+     - Run 026: ``make eco-clock-check`` after the whole sign-off.

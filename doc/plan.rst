@@ -1003,7 +1003,11 @@ through five stages of its own in ``build/eco``:
        the start taken from the nearest copy of it behind buffers and
        inverter pairs, scan enables from the nearest branch, the new flops
        of each unit joined to the chain after the nearest ``clk`` flop, and
-       only new cells legalized
+       only new cells legalized; a new flop's clock pin joins the leaf net
+       of a kept flop of its unit and a new clock gate the net of a kept
+       gate, and new gates that would be more than half a leaf net's kept
+       loads take a clock buffer of their own on that leaf buffer's input
+       net, so that their flops stay within the tree's skew
    * - route
      - ``eco/route.tcl``
      - wires cleared on the nets whose pins changed, incremental global
@@ -1034,9 +1038,10 @@ solver could not decide against the unchanged layout (run 023).
 
 The ECO's own targets are goals of its sign-off configuration on the
 frozen check's figures. No start cell may move (``cells_moved`` at most 0).
-The patch brings in 652 cells (650 from the cones and two scan inverters),
+The patch brings in 653 cells (650 from the cones, two scan inverters and
+one clock buffer),
 and repair of the new paths may add up to half as many again, so
-``cells_added`` is at most 1,000. The patch changes the pins of 983 nets.
+``cells_added`` is at most 1,000. The patch changes the pins of 988 nets.
 Each repair buffer splits a net in two, and the incremental router may
 move a few neighbours around congestion, so ``nets_rerouted`` is at most
 2,200, a little over twice that.
