@@ -28,7 +28,7 @@ cfr-eco1,synth_cells,148326
 cfr-eco1,timed_endpoints,128069
 cfr-eco1,wire_length_um,985017
 cfr-eco2,bench_symbol_cycles,25190
-cfr-eco2,cell_area_um2,28254.6
+cfr-eco2,cell_area_um2,28251.9
 cfr-eco2,core_area_um2,84866.8
 cfr-eco2,die_area_um2,87454.3
 cfr-eco2,excepted_endpoints,16
@@ -36,8 +36,8 @@ cfr-eco2,exceptions,6
 cfr-eco2,hold_slack_ns,0.008956
 cfr-eco2,max_delays_ns,0.6
 cfr-eco2,period_ns,0.678168
-cfr-eco2,power_mw,170.235
-cfr-eco2,setup_slack_ns,0.012793
+cfr-eco2,power_mw,170.237
+cfr-eco2,setup_slack_ns,0.012969
 cfr-eco2,synth_cells,148265
 cfr-eco2,timed_endpoints,128247
-cfr-eco2,wire_length_um,987307
+cfr-eco2,wire_length_um,987411
