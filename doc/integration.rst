@@ -10,8 +10,8 @@ run 019 (release notes); its outline is frozen with the RTL.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.0's layout with one functional ECO (runs 022 and
-023). It adds the read-only register ``LIMITED_TONES`` at 0x05C
+Release 1.2 is release 1.0's layout with one functional ECO (runs 022 to
+026). It adds the read-only register ``LIMITED_TONES`` at 0x05C
 (Llanquihue-CFR interface, Registers), which software reads over the
 register port, and repairs four faults of release 1.0's RTL that the
 interface description now states as rules: ``clear_core_reset`` has no
@@ -40,11 +40,17 @@ section gives another.
      - ``build/eco/cfr.gds`` and ``build/eco/views/`` (``make eco-gds
        eco-views``)
    * - scan chains
-     - chain 10 holds 1,244 flops (38 of the budget unit's new flops) and
-       chain 23 holds 1,265 (one of the sequencer's and 57 of the status
-       unit's new flops, each group followed by an inverter that keeps the
-       chain's polarity), 29,048 flops in all; the listing is
+     - chain 10 holds 1,302 flops (38 of the budget unit's, one of the
+       sequencer's and 57 of the status unit's new flops, the last two
+       groups each followed by an inverter that keeps the chain's
+       polarity), the other chains 1,206 or 1,207 as in release 1.0,
+       29,048 flops in all; the listing is
        ``build/eco/reports/scan_chains.txt``
+   * - clock insertion
+     - latest ``clk`` arrival with the sign-off derates 343.3 ps at SS,
+       263.5 ps at TT and 221.6 ps at FF, skew 49.4, 35.3 and 29.2 ps;
+       ``clk_cfg`` 324.0, 239.9 and 193.0 ps (``make eco-clock-check``,
+       run 026); the Liberty views give the insertion for balancing
 
 Outline and orientation
 -----------------------

@@ -7,23 +7,21 @@ Release 1.2
 Release 1.2 of the ``cfr`` hard macro is release 1.0's layout with one
 functional ECO, which adds the read-only register ``LIMITED_TONES`` at 0x05C
 and repairs four faults of the frozen RTL (plan, Release 1.2 ECO). It is
-commit 55aa152, whose sign-off is run 023: ``make signoff RECORD=1`` from a
-clean checkout of commit 258a929 with an empty build folder, pulled to
-55aa152 after the first start stopped on equiv (run 023). That run rebuilt
-release 1.0's layout from its frozen RTL (the same finished DEF as run 019),
-took the ECO to the GDS (the same ECO DEF as run 022), built its views and
-started the whole ``signoff run signoff/cfr_eco2.toml -j 3 --record``. It
-had not ended when these notes were written: rebuilt, lock, size, structure,
-design, frozen, placement, crossings, bench, lvs, power, coverage, grid,
-rtl, electrical, parasitics, slack and corners had passed, and equiv stood
-open on its tool row. Mutants, gatesim, drc, ir, clocks, routing, antenna,
-macros, the constraint checks, goals and record had not reported. Release
-1.2 is therefore not signed off.
+commit 370795c, signed off by run 026: ``make signoff RECORD=1`` from a
+clean checkout of the commit with an empty build folder. That run rebuilt
+release 1.0's layout from its frozen RTL with the locked clock-tree script
+(the same finished DEF as run 019), took the ECO to the GDS, built its
+views and the ECO netlist, ran the whole ``signoff run
+signoff/cfr_eco2.toml -j 6 --record`` and then the project's checks of the
+ECO layout. Sign-off ended SIGNOFF PASS with 30 checks passing (antenna,
+levels, faults and record N/A, the record being written by the run), and
+the project's scan, Vt mix, utilization, register file, gating, idle
+power, clock and views checks of the ECO layout passed (run 026).
 
-The run wrote the configuration's first figures into the record, since
-``cfr-eco2`` is a new configuration and sign-off takes no record in a
-release run. A release run of ``cfr-eco2`` against that record was not
-made. Release 1.1 is commit 2ded069 (run 021), and release 1.0's
+The run wrote the configuration's figures into the record, since the ECO
+layout had changed since run 025 wrote the first ones and sign-off takes
+no record in a release run. A release run of ``cfr-eco2`` against that
+record was not made. Release 1.1 is commit 2ded069 (run 021), and release 1.0's
 configuration (``signoff/cfr.toml``) stays as it was signed off and runs by
 ``make signoff-1.0``.
 
@@ -54,13 +52,19 @@ Contents of release 1.2
        ``eco-gds``, ``eco-views``)
      - cones from the patched netlist, changed clock gate enables included,
        built on release 1.0's finished database, no start cell moved
+   * - ECO netlist
+     - ``eco/netlist.py``, ``make eco-netlist``
+       (``build/eco/netlist/cfr.v``)
+     - release 1.0's synthesized netlist with the ECO's patch, sign-off's
+       synthesized reference of ``cfr-eco2``, proved equal to the patched
+       RTL by ``make eco-netlist-equivalence`` (in CI)
    * - layout
      - ``build/eco/13_finish.def``, ``build/eco/cfr.gds``
      - the outline, pins and supply straps of release 1.0 (frozen check)
    * - committed views
      - ``views/eco2/cfr.lef``, ``views/eco2/cfr_SS_nldm.lib``,
        ``views/eco2/cfr_FF_nldm.lib``
-     - equal to the views that run 023 built (sign-off's rebuilt check);
+     - equal to the views that run 026 built (sign-off's rebuilt check);
        the LEF is release 1.0's
    * - built views
      - ``build/eco/views/``
@@ -70,12 +74,20 @@ Contents of release 1.2
 Figures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From run 022 (the flow's own timing on extracted wires, and the ECO's
-reports): setup +9.4 ps at SS and hold +10.0 ps at FF; 652 cells brought
-in, 163 swept and 138 hold buffers added, none of the start moved; 67.3%
-utilization; 29,048 scan flops in 24 chains. From sign-off ``--only``
-runs in run 022: the twelve bench runs pass, 99.9% of lines and 98.3% of
-branches, 26 of 30 mutants and 18 of 20 in control logic.
+From run 026's sign-off report: setup +13.0 ps at SS in mode ``func``
+(+2,091 ps in mode ``shift``) and hold +9.0 ps at FF in both modes;
+clock slew at most 29.3 ps at TT; symbol latency 25,190 cycles; the die of
+release 1.0; 148,265 cells in the ECO netlist; static drop 2.42% on VDD
+and 2.51% on VSS; workload power 170.2 mW at TT; no DRC marker judged on
+the default draw; 26 of 30 mutants caught over all modules and 18 of 20 in
+control logic; the ECO's goals: 775 cells added, none moved, 1,701 nets
+rerouted. From the ECO's reports in the same run: 653 cells brought in,
+163 swept, 77 hold and 45 setup buffers added, setup +7.3 ps and hold
++10.0 ps in the flow's timing on extracted wires. From the project's
+checks in the same run: SLVT 31.9%; 67.1% utilization; ``clk`` insertion
+343.3 ps and skew 49.4 ps at SS; standard cells idle at 7.5% of the
+workload; 96.5% of flops gated; 24 scan chains of 1,206 to 1,302 flops
+shifting 33,664 bits correctly; longest register file read net 60.7 um.
 
 What the sign-off of release 1.2 leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,16 +96,16 @@ Everything that the sign-offs of releases 1.0 and 1.1 leave out (below)
 holds for release 1.2 too, the release run of release 1.1 included. In
 addition:
 
-- Run 023 was made with ``--record`` and not with ``--release``, and had
-  not ended.
-- Sign-off's equiv check leaves ``u_budget.user[3].u_user.low_carry[1]``
-  (and ``[3]`` against other syntheses) undecided at its solver's limit of
-  50,000 conflicts, between a resynthesized netlist and release 1.0's
-  unchanged budget logic. Release 1.1's own resynthesized netlist leaves
-  the same registers undecided against release 1.0's layout today, though
-  run 021 passed the check. The row stands in ``signoff/pending`` with the
-  reason "tool:", and the ECO's equivalence proof in eqcheck (``make
-  eco-equivalence``, in CI) stands in for it.
+- Run 026 was made with ``--record`` and not with ``--release``.
+- Sign-off's equiv check compares the final netlist with the ECO netlist,
+  release 1.0's synthesized netlist with the ECO's patch, and not with a
+  fresh synthesis of the patched RTL: against every resynthesized netlist
+  it left carry registers of the budget unit undecided at its solver's
+  limit (run 023). Eqcheck proves the ECO netlist equal to the patched RTL
+  (``make eco-netlist-equivalence``, in CI). On an unequal ECO netlist, a
+  patch without one of its reconnections, eqcheck gave no answer within
+  its 1,800 s budget rather than a difference, and the target failed
+  (run 024).
 - The ``lanes`` test with one lane runs in the project's simulator
   (``make eco-bench-one-lane``), outside sign-off, which builds only the
   two-lane design.
