@@ -101,11 +101,11 @@ addition:
   release 1.0's synthesized netlist with the ECO's patch, and not with a
   fresh synthesis of the patched RTL: against every resynthesized netlist
   it left carry registers of the budget unit undecided at its solver's
-  limit (run 023). Eqcheck proves the ECO netlist equal to the patched RTL
-  (``make eco-netlist-equivalence``, in CI). On an unequal ECO netlist, a
-  patch without one of its reconnections, eqcheck gave no answer within
-  its 1,800 s budget rather than a difference, and the target failed
-  (run 024).
+  limit (run 023). The equivalence tool proves the ECO netlist equal to
+  the patched RTL (``make eco-netlist-equivalence``, in CI). On an unequal
+  ECO netlist, a patch without one of its reconnections, the tool gave no
+  answer within its 1,800 s budget rather than a difference, and the
+  target failed (run 024).
 - The ``lanes`` test with one lane runs in the project's simulator
   (``make eco-bench-one-lane``), outside sign-off, which builds only the
   two-lane design.

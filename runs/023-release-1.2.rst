@@ -48,7 +48,7 @@ The registers belong to release 1.0's budget logic, which the ECO holds
 unchanged. Every resynthesis of a changed RTL builds that carry-save logic
 afresh in another structure, and the check cannot decide it against
 release 1.0's, although run 021 passed the check for release 1.1. The
-ECO's own proof in eqcheck shows the repaired netlist equal to the patched
+ECO's own equivalence proof shows the repaired netlist equal to the patched
 RTL (run 022). The sign-off was stopped, the item entered in
 ``signoff/pending`` as a tool row with that proof standing in (commit
 55aa152), and the checkout pulled to it; the build stages were up to date,

@@ -4,9 +4,9 @@
 Sign-off's synthesized reference of the ECO configuration became the ECO
 netlist (commit db58ea7): release 1.0's synthesized netlist with the
 ECO's own patch, 650 cells added, 29 pins reconnected and 148 cells swept.
-Eqcheck proved it equal to the patched RTL in 2.5 min (``make
+The equivalence tool proved it equal to the patched RTL in 2.5 min (``make
 eco-netlist-equivalence``, 3 min 26 s). Its bad input, a patch without
-the ``clear_core_reset`` reconnection, gave no answer within eqcheck's
+the ``clear_core_reset`` reconnection, gave no answer within the tool's
 1,800 s budget, and the target failed with exit status 1: an unequal
 netlist is reported as inconclusive rather than as a difference.
 

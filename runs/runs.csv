@@ -22,6 +22,6 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021,release-1.1,release 1.0 with eco/rtl.patch,routed (ECO),16.9,0.0,9.0,15,0,56927,"make signoff RECORD=1 from a clean checkout of 2ded069: release 1.0's layout rebuilt equal to run 019, ECO equal to run 020's; SIGNOFF PASS for cfr-eco1, 30 checks passed (record N/A as written); frozen: 543 cells added, 138 removed, 0 moved or resized, 1,235 nets rerouted; project checks eco-checks and eco-clock-check passed, eco-views-check failed when the disk filled and passed on a second call"
 022,eco2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),9.4,0.0,10.0,25,0,,"release 1.2 ECO (LIMITED_TONES and four RTL repairs) on release 1.0's finished database, rebuilt with the locked clock-tree script to run 019's DEF MD5: 96 new and 51 changed registers, 652 cells brought in, 163 swept, 138 hold buffers; flow timing on extracted wires after repair; a first try that repaired the coefficient loader missed setup by 162.4 ps behind coef_tlast, a second read hold +1.2 ps on a scan path under a loaded status leaf; incremental global route left 25 gcell edges over the adjusted capacity, all with free tracks, detailed routing no violation; ECO DEF MD5 ccf85def"
 023,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),,,,25,0,,"make signoff RECORD=1 from a clean checkout of 258a929: release 1.0's layout rebuilt equal to run 019 and the ECO equal to run 022's; the first sign-off stopped on equiv (u_budget.user[3].u_user.low_carry[1] undecided at ABC's conflict limit, as for three other resynthesized references), the tool row entered at 55aa152 and the sign-off started again; the second start had passed 18 checks (slack, power, rtl and lvs among them) with equiv open and had not ended after 3 h 25 min; release 1.2 not signed off"
-024,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),,,,25,0,,"ECO netlist as equiv's reference, proved equal to the patched RTL by eqcheck; make signoff RECORD=1 SIGNOFF_THREADS=6 on run 022's ECO layout: equiv passed (29,058 next states), frozen, slack, rtl, ir, macros and 18 more passed, clocks failed on slew 75.4 ps at TT against 60 at three new status flops hung on a clock gate's net; gatesim, drc, mutants, levels, goals, faults and the record had not reported when the machine was shut down after 3 h 32 min; ECO clock lines then moved to kept flops' leaf nets (DEF MD5 44dbc329)"
+024,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),,,,25,0,,"ECO netlist as equiv's reference, proved equal to the patched RTL by the equivalence tool; make signoff RECORD=1 SIGNOFF_THREADS=6 on run 022's ECO layout: equiv passed (29,058 next states), frozen, slack, rtl, ir, macros and 18 more passed, clocks failed on slew 75.4 ps at TT against 60 at three new status flops hung on a clock gate's net; gatesim, drc, mutants, levels, goals, faults and the record had not reported when the machine was shut down after 3 h 32 min; ECO clock lines then moved to kept flops' leaf nets (DEF MD5 44dbc329)"
 025,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),12.8,0.0,9.0,105,0,87454,"make signoff RECORD=1 SIGNOFF_THREADS=6 from a clean checkout of 2acda82: release 1.0 rebuilt to run 019's DEF in 5 min, the ECO with the new clock lines to DEF MD5 44dbc329 (repair setup +7.4 ps, hold +10.0 ps); SIGNOFF PASS for cfr-eco2 in 1 h 51 min, 30 checks passed, clock slew 29.3 ps at TT; eco-checks passed; eco-clock-check first rebuilt release 1.0 into build/eco (make rule fault, stopped), then read clk skew 73.7 ps at SS against 60 behind nine new status gates on one leaf buffer; a release run from b3b416f was stopped after 48 min; the ECO then gave those gates a clock buffer (DEF MD5 28b0765d, skew 49.4 ps at SS)"
 026,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),13.0,0.0,9.0,63,0,87454,"make signoff RECORD=1 SIGNOFF_THREADS=6 from a clean checkout of 370795c: release 1.0 rebuilt to run 019's DEF, the ECO with the clock buffer for the nine new status gates to DEF MD5 28b0765d (repair setup +7.3 ps, hold +10.0 ps, 653 cells in, 77 hold and 45 setup buffers); SIGNOFF PASS for cfr-eco2 in 1 h 30 min, 30 checks passed, clock slew 29.3 ps at TT, goals 775 cells added, 0 moved, 1,701 nets rerouted; project checks of the ECO layout passed (clk skew 49.4 ps at SS, idle 7.5%, SLVT 31.9%, 24 chains of 1,206 to 1,302 shifting); release 1.2"
