@@ -136,6 +136,21 @@ eco-bench-one-lane: $(ECO)/src/ok
 	grep "^FIGURE lanes" build/checks/eco2/one_lane.log
 	tail -1 build/checks/eco2/one_lane.log | grep -x "BENCH PASS"
 
+# the grid input's rate for the interface description: two symbols back to back at one beat a cycle,
+# at each lane count, with the probe beside the patched bench; each run must pass and report both symbols
+.PHONY: grid-rate
+grid-rate: $(ECO)/src/ok
+	@mkdir -p build/checks/grid_rate
+	python3 tests/unit/top/files.py --design eco/design.json $(addprefix $(ECO)/src/tb/,cfr_tb_axi.sv cfr_tb_source.sv cfr_tb_sink.sv cfr_tb_repair.sv cfr_tb.sv) > build/checks/grid_rate/files.f
+	for lanes in 2 1; do \
+	  $(SIMULATE) $(SIMULATE_THREADS) -f build/checks/grid_rate/files.f scripts/grid_rate.sv --top cfr_tb --top grid_rate \
+	    +define+CFR_LANES=$$lanes +test=backtoback > build/checks/grid_rate/lanes_$$lanes.log 2>&1 \
+	    || { tail -20 build/checks/grid_rate/lanes_$$lanes.log; exit 1; }; \
+	  tail -1 build/checks/grid_rate/lanes_$$lanes.log | grep -qx "BENCH PASS" || exit 1; \
+	  test `grep -c "^GRID_RATE symbol [01] beats 2304 " build/checks/grid_rate/lanes_$$lanes.log` = 2 || exit 1; \
+	  sed -n "s/^GRID_RATE/LANES = $$lanes:/p" build/checks/grid_rate/lanes_$$lanes.log; \
+	done
+
 # router violations and slack of the ECO's repair stage, against the open items
 .PHONY: eco-route-check eco-early
 eco-route-check:
