@@ -170,13 +170,33 @@ enable bit, but the first iteration starts only while it is set
 (Registers).
 
 Within a symbol, ``grid_tready`` is low in every cycle in which the lanes
-hold the macro that the next tone is written to. The longest run of low
-cycles seen is 4 while the symbol's first iteration runs and 1 during the
-previous symbol's final pass. Offered one beat a cycle, the 2,304 beats of
-a symbol whose first iteration starts under them take about 4,500 cycles
-(4,526 from idle and 4,392 behind another symbol), because the iteration
-leaves the input about one beat in two cycles (release 1.2's bench, run
-022). A source that cannot wait must buffer for that rate.
+hold the macro that the next tone is written to. The interface sets no
+bound on the number of such cycles in a row: it depends on the slot
+schedule, on the lanes' reads and write buffers and on where the source's
+pauses fall, and a source must be able to wait for any number of cycles.
+The rate is a property of the schedule, which does not depend on the
+data. With a
+complete coefficient set, the enable bit set, ``out_tready`` high and a
+beat offered in every cycle, the 2,304 beats of a symbol take, from the
+first beat taken to the last, both counted, the cycles below. A symbol
+behind another is offered before the other's final pass releases the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - from idle
+     - behind another symbol
+   * - 2
+     - 4,526 cycles
+     - 4,392 cycles
+   * - 1
+     - 4,209 cycles
+     - 4,183 cycles
+
+The first iteration thus leaves the input about one beat in two cycles,
+and a source that cannot wait must buffer what it sends faster than that
+(``make grid-rate``, run 027).
 
 A ``grid_tlast`` on any beat but the 2,304th, or its absence on the
 2,304th, is a framing error. The symbol is discarded, the grid framing
