@@ -600,3 +600,14 @@ runs table).
      - The ECO target calls the clock check's script on ``build/eco``
        itself, after the failing copy with a moved leaf buffer.
      - Run 026: ``make eco-clock-check`` after the whole sign-off.
+   * - 50
+     - The interface gave the longest run of ``grid_tready`` low cycles that a
+       source at one beat a cycle meets (4) in the words of a bound. A
+       source that pauses between bursts meets longer runs (7 with bursts
+       of 4 beats after 4 idle cycles), and no bound follows from the
+       design without an analysis of the lanes' reads and write buffers.
+     - minor
+     - The interface sets no bound on the run and gives the rate at one
+       beat a cycle for each lane count, as a property of the schedule.
+       Open: no bound on the run length is derived.
+     - Run 027: ``make grid-rate`` and the burst runs.
