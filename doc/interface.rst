@@ -170,12 +170,11 @@ enable bit, but the first iteration starts only while it is set
 (Registers).
 
 Within a symbol, ``grid_tready`` is low in every cycle in which the lanes
-hold the macro that the next tone is written to. The interface sets no
-bound on the number of such cycles in a row: it depends on the slot
-schedule, on the lanes' reads and write buffers and on where the source's
-pauses fall, and a source must be able to wait for any number of cycles.
-The rate is a property of the schedule, which does not depend on the
-data. With a
+hold the macro that the next tone is written to. The number of such cycles
+in a row has no bound in this interface. It depends on the slot schedule,
+on the lanes' reads and write buffers and on where the source's pauses
+fall, and a source must be able to wait for any number of cycles. The rate
+is a property of the schedule, which does not depend on the data. With a
 complete coefficient set, the enable bit set, ``out_tready`` high and a
 beat offered in every cycle, the 2,304 beats of a symbol take, from the
 first beat taken to the last, both counted, the cycles below. A symbol
