@@ -26,3 +26,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),12.8,0.0,9.0,105,0,87454,"make signoff RECORD=1 SIGNOFF_THREADS=6 from a clean checkout of 2acda82: release 1.0 rebuilt to run 019's DEF in 5 min, the ECO with the new clock lines to DEF MD5 44dbc329 (repair setup +7.4 ps, hold +10.0 ps); SIGNOFF PASS for cfr-eco2 in 1 h 51 min, 30 checks passed, clock slew 29.3 ps at TT; eco-checks passed; eco-clock-check first rebuilt release 1.0 into build/eco (make rule fault, stopped), then read clk skew 73.7 ps at SS against 60 behind nine new status gates on one leaf buffer; a release run from b3b416f was stopped after 48 min; the ECO then gave those gates a clock buffer (DEF MD5 28b0765d, skew 49.4 ps at SS)"
 026,release-1.2,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),13.0,0.0,9.0,63,0,87454,"make signoff RECORD=1 SIGNOFF_THREADS=6 from a clean checkout of 370795c: release 1.0 rebuilt to run 019's DEF, the ECO with the clock buffer for the nine new status gates to DEF MD5 28b0765d (repair setup +7.3 ps, hold +10.0 ps, 653 cells in, 77 hold and 45 setup buffers); SIGNOFF PASS for cfr-eco2 in 1 h 30 min, 30 checks passed, clock slew 29.3 ps at TT, goals 775 cells added, 0 moved, 1,701 nets rerouted; project checks of the ECO layout passed (clk skew 49.4 ps at SS, idle 7.5%, SLVT 31.9%, 24 chains of 1,206 to 1,302 shifting); release 1.2"
 027,grid-input,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,RTL (bench),,,,,,,"make grid-rate: 2,304 grid beats at one beat a cycle take 4,526 cycles from idle and 4,392 behind another symbol with two lanes, 4,209 and 4,183 with one; the same counts on four other data cases; bursts of 4 beats after 4 idle cycles (uncommitted copy of the bench's source) give a run of 7 cycles with grid_tready low, against 4 at one beat a cycle; no layout run"
+028,release-1.3,release 1.0 with eco/rtl.patch and eco/rtl_repair.patch,routed (ECO),13.0,0.0,9.0,63,0,87454,"make signoff RELEASE=1 SIGNOFF_THREADS=6 from a clean checkout of d2a4018: release 1.0 rebuilt to run 019's DEF and the ECO to run 026's (MD5 28b0765d); SIGNOFF PASS for cfr-eco2 under --release in 1 h 24 min, 31 checks passed, the record check against run 026's figures among them; project checks of the ECO layout passed with run 026's figures; release 1.3"
