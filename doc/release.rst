@@ -1,6 +1,27 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of the ``cfr`` hard macro is release 1.2's design and layout
+with a corrected interface description of the grid input (Llanquihue-CFR
+interface, Grid input), which now sets no bound on a run of
+``grid_tready`` low cycles and gives the input's rate for each lane count,
+and ``make grid-rate``, which measures that rate. The RTL, bench, ECO
+flow, layout and committed views are release 1.2's. It is commit d2a4018,
+signed off by run 028: ``make signoff RELEASE=1`` from a clean checkout of
+the commit with an empty build folder. That run rebuilt release 1.0's
+layout to run 019's finished DEF and the ECO to run 026's, ran the whole
+``signoff run signoff/cfr_eco2.toml -j 6 --release`` and then the
+project's checks of the ECO layout. Sign-off ended SIGNOFF PASS with 31
+checks passing, the record check among them against run 026's record
+(antenna, levels and faults N/A), and the project's scan, Vt mix,
+utilization, register file, gating, idle power, clock and views checks
+passed. Every figure equals run 026's, so the figures and contents of
+release 1.2 below hold for release 1.3, and what its sign-off leaves out
+holds too, except that release 1.3 was signed off with ``--release``.
+
 Release 1.2
 -----------
 
